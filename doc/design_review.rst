@@ -1,0 +1,178 @@
+######################
+Soria-FH design review
+######################
+
+Before design work the plan was reviewed by engineers who had no part in it.
+They worked concrete cases through it and reported only faults they could
+show. Findings R1 to R11 come from the first review and S1 to S5 from a second
+one. Each was settled in the plan or in the specification, and each is covered
+by a test or run.
+
+Testbench runs are named by their plusargs (``test=NAME``). ``make xcheck`` is
+the short four-state simulation, and ``make flat-timing`` the flat timing with
+extracted parasitics across both levels. Sign-off checks carry the names that
+the sign-off command gives them.
+
+
+========
+Findings
+========
+
+The table lists each finding with its failing case, its severity, the fix or
+the reason for none, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Software commits a table write while ``core_rst_n`` is held low. No
+       acknowledge can come, so the slave either answers OKAY for a write the
+       core never takes or stalls the bus for the whole reset. After the
+       release a write can reach a bank that the reset pipeline still holds,
+       and ``tw_done`` never returns.
+     - high
+     - A core-ready flag (every bank out of reset with its table cleared) is
+       synchronized into ``fab_clk``. While it is low, accesses that need the
+       core get ERROR and a held request is withdrawn.
+     - ``test=core_reset``
+   * - R2
+     - ``fab_rst_n`` falls just after a commit raised its request. Staging
+       reset before the core copies it writes a zero or torn word to the
+       table, and a toggle handshake turns the reset into a spurious request.
+       Counter read data under a core reset fails alike.
+     - high
+     - Four-phase level handshake. The core copies the staging only after a
+       synchronized rising request. Staging, command and read-data registers
+       have no reset. A transfer whose request has risen completes intact or
+       not at all.
+     - ``test=bridge_reset``
+   * - R3
+     - Three lanes saturate one bank, so every lane queue stays busy. A table
+       write ranked below the lanes never wins and the bus waits for the whole
+       burst.
+     - medium
+     - The table-write holding register has fixed priority at the arbiter. A
+       commit is bounded to 20 ``fab_clk`` cycles whatever the traffic.
+     - ``test=burst_write``
+   * - R4
+     - The first write after ``fab_rst_n`` rises is sampled while a reset
+       synchronizer still holds the slave. It ends OKAY and is lost.
+     - medium
+     - ``fab_rst_n`` is the AHB reset, released synchronously by the fabric,
+       used without a synchronizer and timed as an AHB input.
+     - ``test=fab_reset``
+   * - R5
+     - Midpoint registers on the request and credit paths of columns 2 and 3
+       stretch the credit loop to 5 or 6 cycles. Four lanes streaming to four
+       distinct banks there pass 2.7 to 3.2 lookups per cycle, not 4.
+     - medium
+     - Midpoint registers removed. Every bank queue is one cycle from the
+       launch register and every credit pulse one cycle from the counters, so
+       the loop is 4 cycles for every bank.
+     - ``test=distinct``, ``make flat-timing`` and sign-off ``slack`` on the
+       launch to column 3 and column 0 to egress paths
+   * - R6
+     - No clock budget across the bank boundary. At FF a launch register next
+       to bank 0 is followed by queue flops clocked up to 85 ps later, so hold
+       fails by about 48 ps on thousands of request inputs.
+     - high
+     - The top's trunk reaches each bank's clock pin early by the bank's
+       insertion delay. Boundary registers of both levels agree within 30 ps
+       at SS and FF. SRAM clock pins hang on the bank's register tree. Hold
+       budgets come from the closest placement.
+     - ``make flat-timing`` at SS and FF in both modes, with the skew between
+       boundary registers, and sign-off ``clocks``
+   * - R7
+     - A bank outline of 110 x 123 um at 54% leaves 1,688 um2 for cells after
+       the SRAMs, less than the 3,800 scan flops alone need.
+     - medium
+     - Outline re-estimated from the cells, flops and SRAM hold buffers as
+       121 x 132 um, die 574 x 359 um. Data registers carry no reset.
+     - First synthesis count in ``runs/``, sign-off ``placement`` of
+       ``soria_bank`` (utilization) and the floorplan check in CI
+   * - R8
+     - After reset a lookup to a set that software has not written reads X
+       from every way, so ``evB_valid``, the miss pulse and the counters go
+       unknown.
+     - medium
+     - Each bank clears its table after reset. ``rxN_ready`` and table writes
+       wait for it, so a core reset empties the table.
+     - ``make xcheck``, ``test=core_reset`` (a lookup in the first cycle after
+       ``rxN_ready`` rises misses)
+   * - R9
+     - ``core_rst_n`` falls within a cycle while ``rxN_ready`` is high. The
+       framer retires a record that the reset discards uncounted.
+     - low
+     - ``rxN_ready`` is its register ANDed with a register of the synchronized
+       reset, and the reset acts one edge after ``rxN_ready`` falls (amended
+       by S2).
+     - ``test=core_reset``, ``test=reset_random``
+   * - R10
+     - The latency table listed 13 stages and stated 12 cycles, while
+       counting its edges gives fewer.
+     - low
+     - Table recounted from edge 0. The latency is the difference of edge
+       numbers (see S5).
+     - ``test=workload``
+   * - R11
+     - A first synthesis of 23,800 cells per bank would make ``WAYS`` of 3
+       nearest, giving 24 SRAMs and 6,144 series.
+     - low
+     - No change to the rule, because the requirements accept 2 to 4 ways.
+       ``WAYS`` of 4 gives the 32 SRAMs, and a lower value needs a recorded
+       reason.
+     - First synthesis count in ``runs/``, sign-off ``size``
+   * - S1
+     - ``core_clk`` enters at the west edge and the trunk takes 183 to 274 ps
+       to reach column 3. With the egress registers balanced to the banks'
+       port registers they are clocked 333 to 424 ps after the port edge,
+       leaving 32 to 123 ps of the 456 ps due for the output path.
+       ``rxN_ready`` fares worse.
+     - high
+     - No added stage. Port budgets count from the mean clock arrival at the
+       port registers, which sign-off's timing check uses. The chip's clock
+       reaches ``core_clk`` early by the top's insertion delay, and the port
+       registers are balanced within 30 ps.
+     - Sign-off ``clocks`` and ``slack`` on the placed and routed top,
+       ``make flat-timing``
+   * - S2
+     - Only the core is reset in mid-traffic. The asynchronous assertion drops
+       ``rx0_ready`` inside the framer's 360 ps input window and reaches the D
+       logic of synchronously reset flops such as ``evB_valid``, so the framer
+       or the strategy logic can see a partial transfer or a metastable valid.
+     - high
+     - Both edges of ``core_rst_n`` pass the synchronizer, and nothing uses
+       the pin asynchronously. Ready gating and every reset come from
+       registers. The minimum length (8 cycles) includes the added edges.
+     - ``test=core_reset``, ``test=reset_random``, sign-off ``crossings``
+   * - S3
+     - Key K sits in way 0 with series 10. After a fabric reset, software
+       writes K again to way 1 with series 5. Both ways hit, and a one-hot
+       select returns 10 OR 5 = 15, an unrelated series.
+     - medium
+     - The lowest hit way wins, in the bank and the model. The interface
+       specification states that a fabric reset keeps the table, so software
+       must clear old entries before it reloads.
+     - ``test=ways``
+   * - S4
+     - ``ahb_hreadyout`` is ANDed with the reset, so it is low while
+       ``fab_rst_n`` is low, which AHB-Lite forbids.
+     - medium
+     - The ``ahb_hreadyout`` register resets high with an OKAY response and is
+       not gated by a reset. The master drives IDLE, so nothing is taken.
+     - ``test=fab_reset``, ``make xcheck``
+   * - S5
+     - The plan stated 11 cycles, but its own definition, from edge 0 to the
+       edge that launches ``evB_valid``, gives 10. The strategy logic would
+       expect every event a cycle late, and the locked goals check only the
+       maximum and the spread.
+     - medium
+     - Latency stated as 10 cycles, the difference of the edge numbers, and
+       checked exactly on every uncontended lookup of every bank.
+     - ``test=smoke``, ``test=distinct``, ``test=workload``
