@@ -1,0 +1,5 @@
+# =============================================================================
+# soria_bank.drivers.sdc : driving cell at every bank input
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

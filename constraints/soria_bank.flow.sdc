@@ -1,0 +1,14 @@
+# =============================================================================
+# soria_bank.flow.sdc : bank partition constraints for the layout flow
+# =============================================================================
+
+source [file join [file dirname [info script]] soria_bank.func.sdc]
+
+# Test pins
+# The flow builds one layout for both modes from this file. Releasing scan_en
+# and test_mode times the scan paths beside the functional ones, so a single
+# hold repair covers the chains too. Sign-off holds the pins in each mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max 480 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min -11 [get_ports {test_mode scan_en}]

@@ -1,0 +1,5 @@
+# =============================================================================
+# soria_fh.drivers.sdc : driving cell at every top-level input
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
