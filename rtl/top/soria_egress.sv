@@ -13,8 +13,8 @@ module soria_egress
   output logic [BANKS-1:0][EVENT_BITS-1:0]    ev_data
 );
 
-  logic [BANKS-1:0]                 ev_valid_q;
-  logic [BANKS-1:0][EVENT_BITS-1:0] ev_data_q;
+  logic [BANKS-1:0]                   ev_valid_q;
+  logic [BANKS-1:0][EVENT_BITS-1:2]   ev_data_q;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -25,11 +25,15 @@ module soria_egress
   end
 
   // Data follows the bank without an enable, to keep the boundary path short
-  always_ff @(posedge core_clk) begin
-    ev_data_q <= bank_ev_data;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    always_ff @(posedge core_clk) begin
+      ev_data_q[bank] <= bank_ev_data[bank][EVENT_BITS-1:2];
+    end
+
+    // Reserved bits are driven here, so no output depends on a constant bank pin
+    assign ev_data[bank] = {ev_data_q[bank], 2'b00};
   end
 
   assign ev_valid = ev_valid_q;
-  assign ev_data = ev_data_q;
 
 endmodule

@@ -1,0 +1,57 @@
+# =============================================================================
+# soria_bank.toml : sign-off configuration of the bank partition
+# =============================================================================
+
+include = "signoff/soria_bank.limits.toml"
+design  = "designs/soria_bank.json"
+
+[files]
+synth = "build/soria_bank/1_synth.v"
+def   = "build/soria_bank/6_final.def"
+gds   = "build/soria_bank/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/soria_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/soria_bank.shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the bank has no reset synchronizer to bypass; the pin keeps the master's test port list equal to the top's"
+
+# Port budgets
+# Setup shares of the period from the specification's budget table; hold from
+# the closest placement (top register up to 30 ps early, fastest flop output).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.011, 0.48]
+output_ns = [-0.038, 0.52]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [-0.011, 6.0]
+output_ns = [-0.038, 6.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
