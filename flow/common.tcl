@@ -1,0 +1,75 @@
+# =============================================================================
+# common.tcl : kit files, libraries and stage checkpoints
+# =============================================================================
+
+set level     $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set platform  $::env(PLATFORM_DIR)
+set reports   $level_dir/reports
+file mkdir $reports
+
+set_thread_count 4
+
+# Slow corner views
+set vt_flavours {RVT LVT SLVT}
+set libraries {}
+foreach vt $vt_flavours {
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
+
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $platform/lef/fakeram_256x128.lef
+
+# Views of hardened blocks
+if {[info exists ::env(BLOCK_LEFS)]} {
+  lappend lefs {*}$::env(BLOCK_LEFS)
+}
+if {[info exists ::env(BLOCK_LIBS)]} {
+  lappend libraries {*}$::env(BLOCK_LIBS)
+}
+
+source flow/$level/settings.tcl
+
+# Cells kept out of repair
+# Besides the kit's own bars, the Q flop has no scan twin and the negative
+# edge flops have no use here.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
+
+proc read_views {} {
+  foreach library $::libraries {
+    read_liberty $library
+  }
+}
+
+proc read_physical_views {} {
+  foreach lef $::lefs {
+    read_lef $lef
+  }
+}
+
+# Timing set-up on a loaded design
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use_cells
+}
+
+proc open_stage {name} {
+  read_views
+  read_db $::level_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::level_dir/$name.odb
+  write_def $::level_dir/$name.def
+}

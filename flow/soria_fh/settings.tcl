@@ -1,0 +1,19 @@
+# =============================================================================
+# settings.tcl : top layers and scan chains
+# =============================================================================
+
+# M1 holds the cells' pins and rails, so signals route from M2
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# Chains as {clock scan_in scan_out}; the banks own scan_in[31:0]
+set scan_chains {
+  {core_clk scan_in[32] scan_out[32]}
+  {core_clk scan_in[33] scan_out[33]}
+  {core_clk scan_in[34] scan_out[34]}
+  {core_clk scan_in[35] scan_out[35]}
+  {fab_clk  scan_in[36] scan_out[36]}
+}
+
+# Synchronizer flops stay off the chains
+set scan_excluded {*_sync.*}
