@@ -64,3 +64,13 @@ scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
 
 place: place-bank place-top
+
+# Placed-design gate: constraints that match nothing, timing set-up, macros, supplies
+.PHONY: check-place-bank check-place-top
+
+check-place-bank: $(BANK_DIR)/5_place.odb flow/check_place.tcl
+	$(call flow_env,soria_bank) $(PNR) -no_init -no_splash -threads 4 -exit flow/check_place.tcl
+
+check-place-top: $(TOP_DIR)/5_place.odb flow/check_place.tcl
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/check_place.tcl
