@@ -39,3 +39,18 @@ ci:
 
 include tools/tools.mk
 -include flow/flow.mk
+
+# Floorplan and scan targets of both placed levels
+# OpenROAD reads the two DEFs into databases of their own, which the router
+# cannot do in one run.
+.PHONY: check-floorplan
+
+CHECK_BANK_DEF ?= $(BUILD)/$(BANK)/5_place.def
+CHECK_TOP_DEF  ?= $(BUILD)/$(TOP)/5_place.def
+
+check-floorplan: $(BUILD)/$(BANK)/5_place.odb $(BUILD)/$(TOP)/5_place.odb $(BUILD)/$(BANK)/soria_bank.lef scripts/check_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_DEF=$(CHECK_BANK_DEF) TOP_DEF=$(CHECK_TOP_DEF) BANK_LEF=$(BUILD)/$(BANK)/soria_bank.lef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl >$(BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO ODB' $(BUILD)/check_floorplan.log; exit $$status
+
+include tools/scan_sim.mk

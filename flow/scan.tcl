@@ -63,6 +63,34 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   lappend swapped $name
 }
+
+# Clock gates' test enables
+# Synthesis ties the test enable of the gates it infers low, and the RTL's own
+# gates take scan_en through their wrapper. Every gate must open in shift, or
+# the flops behind it stop, so each test enable is moved onto scan_en and tie
+# cells left without a load are removed.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_joined
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [lindex [$old_net getITerms] 0]
+    set driver_inst [$driver getInst]
+    if {[string match TIE* [[$driver_inst getMaster] getName]]} {
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
 global_connect
 
 if {[llength $refused] > 0} {
@@ -73,6 +101,7 @@ if {[llength $refused] > 0} {
 set report [open $reports/scan_swap.rpt w]
 puts $report [format "%-24s %6d" "flops swapped" [llength $swapped]]
 puts $report [format "%-24s %6d" "flops kept plain" [llength $kept]]
+puts $report [format "%-24s %6d" "clock gates joined" $gates_joined]
 foreach name $kept {
   puts $report "  kept $name"
 }
