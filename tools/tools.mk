@@ -22,3 +22,5 @@ $(BUILD)/soria_fh/1_synth.v: tools/synth.tcl $(TOP_RTL) $(wildcard constraints/s
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) $(SYNTH) tools/synth.tcl soria_fh > $(@D)/1_synth.log 2>&1
 	grep -h FLOW-040 $(@D)/1_synth.log
+
+include tools/equiv.mk
