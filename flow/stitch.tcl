@@ -107,20 +107,39 @@ foreach chain $chains {
     }
   }
 
-  # The tie cell that held the scan output low goes
+  # The tie cell that held the scan output low goes, with any buffers that
+  # synthesis put between it and the port
   set port [$block findBTerm $scan_out]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
     $port disconnect
+  }
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
     foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0 || [llength $drivers] != 1} {
+      break
     }
+    set inst [lindex $drivers 0]
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set upstream "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tied
+    set tied $upstream
   }
   $port connect $net
 }
