@@ -35,7 +35,6 @@ module soria_bridge_fab
   typedef enum logic [2:0] {
     IDLE,
     ERROR,
-    READ_LOCAL,
     READ_ISSUE,
     READ_WAIT_ACK,
     READ_WAIT_RELEASE
@@ -68,6 +67,10 @@ module soria_bridge_fab
   logic                  write_pending_q;
   logic [2:0]            write_target_q;
   logic [31:0]           local_value;
+  logic [ENTRY_BITS-1:0] written_data;
+  logic [SET_BITS-1:0]   written_set;
+  logic [BANK_BITS-1:0]  written_bank;
+  logic [1:0]            written_way;
 
   logic [2:0]            settle_q;
   logic                  settled;
@@ -126,16 +129,12 @@ module soria_bridge_fab
             hreadyout_q <= 1'b0;
             hresp_q <= 1'b1;
             state_q <= ERROR;
-          end else if (transfer & ~ahb_hwrite) begin
+          end else if (transfer & ~ahb_hwrite & hit_counter) begin
             hreadyout_q <= 1'b0;
-            state_q <= hit_counter ? READ_ISSUE : READ_LOCAL;
+            state_q <= READ_ISSUE;
           end
         end
         ERROR: begin
-          hreadyout_q <= 1'b1;
-          state_q <= IDLE;
-        end
-        READ_LOCAL: begin
           hreadyout_q <= 1'b1;
           state_q <= IDLE;
         end
@@ -170,21 +169,44 @@ module soria_bridge_fab
     end
   end
 
-  // Read data
+  // Staging as it stands after a write in its data phase
+  // A read right behind a write to the same register answers without a wait
+  // state, so the write data is forwarded into the read.
   always_comb begin
-    case (address_q)
-      10'h000: local_value = staging_data_q[31:0];
-      10'h001: local_value = staging_data_q[63:32];
-      10'h002: local_value = staging_data_q[95:64];
-      10'h003: local_value = {20'd0, staging_data_q[107:96]};
-      WORD_TW_ADDR: local_value = {18'd0, staging_way_q, 1'b0, staging_bank_q, staging_set_q};
+    written_data = staging_data_q;
+    written_set = staging_set_q;
+    written_bank = staging_bank_q;
+    written_way = staging_way_q;
+    if (write_pending_q) begin
+      case (write_target_q)
+        3'd0: written_data[31:0] = ahb_hwdata;
+        3'd1: written_data[63:32] = ahb_hwdata;
+        3'd2: written_data[95:64] = ahb_hwdata;
+        3'd3: written_data[107:96] = ahb_hwdata[11:0];
+        default: begin
+          written_set = ahb_hwdata[7:0];
+          written_bank = ahb_hwdata[10:8];
+          written_way = ahb_hwdata[13:12];
+        end
+      endcase
+    end
+  end
+
+  // Read data of the fabric-side registers
+  always_comb begin
+    case (word)
+      10'h000: local_value = written_data[31:0];
+      10'h001: local_value = written_data[63:32];
+      10'h002: local_value = written_data[95:64];
+      10'h003: local_value = {20'd0, written_data[107:96]};
+      WORD_TW_ADDR: local_value = {18'd0, written_way, 1'b0, written_bank, written_set};
       WORD_STATUS: local_value = {30'd0, core_ready_sync, busy};
       default: local_value = '0;
     endcase
   end
 
   always_ff @(posedge fab_clk) begin
-    if (state_q == READ_LOCAL) begin
+    if (transfer & ~ahb_hwrite & ~hit_counter) begin
       hrdata_q <= local_value;
     end else if ((state_q == READ_WAIT_ACK) & core_ready_sync & acknowledge_sync) begin
       hrdata_q <= read_data;
@@ -210,17 +232,10 @@ module soria_bridge_fab
   // Staging registers keep their value through either reset
   always_ff @(posedge fab_clk) begin
     if (write_pending_q) begin
-      case (write_target_q)
-        3'd0: staging_data_q[31:0] <= ahb_hwdata;
-        3'd1: staging_data_q[63:32] <= ahb_hwdata;
-        3'd2: staging_data_q[95:64] <= ahb_hwdata;
-        3'd3: staging_data_q[107:96] <= ahb_hwdata[11:0];
-        default: begin
-          staging_set_q <= ahb_hwdata[7:0];
-          staging_bank_q <= ahb_hwdata[10:8];
-          staging_way_q <= ahb_hwdata[13:12];
-        end
-      endcase
+      staging_data_q <= written_data;
+      staging_set_q <= written_set;
+      staging_bank_q <= written_bank;
+      staging_way_q <= written_way;
     end
   end
 
