@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : layout stages from floorplan to detailed placement
+# flow.mk : layout stages from floorplan to GDS and views
 # =============================================================================
 
 OPENROAD     ?= openroad
@@ -32,6 +32,11 @@ $(eval $(call layout_stage,soria_bank,3_pdn,flow/soria_bank/pdn.tcl,$(BANK_DIR)/
 $(eval $(call layout_stage,soria_bank,4_scan,flow/scan.tcl,$(BANK_DIR)/3_pdn.odb,))
 $(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.odb flow/stitch.tcl,))
 
+$(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/corners.tcl tools/hooks/clock_tree.tcl,))
+$(eval $(call layout_stage,soria_bank,7_route,flow/route.tcl,$(BANK_DIR)/6_cts.odb flow/corners.tcl,))
+$(eval $(call layout_stage,soria_bank,8_finish,flow/finish.tcl,$(BANK_DIR)/7_route.odb flow/corners.tcl,))
+$(BANK_DIR)/6_final.def: $(BANK_DIR)/8_finish.odb ;
+
 $(eval $(call layout_stage,soria_fh,2_floorplan,flow/soria_fh/floorplan.tcl,$(TOP_DIR)/1_synth.v,$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,3_pdn,flow/soria_fh/pdn.tcl,$(TOP_DIR)/2_floorplan.odb,$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,4_scan,flow/scan.tcl,$(TOP_DIR)/3_pdn.odb,$(BANK_LEF) $(BANK_LIB)))
@@ -49,7 +54,45 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/5_place.odb flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(BUILD)/$*/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/image.log; exit 1; }
 
+# Merged GDS, the cells kept as instances and the SRAMs as black boxes
+KLAYOUT    ?= klayout
+KIT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream.py
+	$(KLAYOUT) -zz -r flow/stream.py \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd top=$* -rd out_file=$@ \
+	  -rd lefs="$(KIT_LEFS) $(if $(filter soria_fh,$*),$(BANK_VIEWS)/soria_bank.lef)" \
+	  -rd gds="$(KIT_GDS) $(if $(filter soria_fh,$*),$(BANK_DIR)/6_final.gds)" \
+	  -rd allow_empty='fakeram_.*' >$(BUILD)/$*/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
+
+$(BUILD)/%/reports/final.png: $(BUILD)/%/6_final.def flow/image.tcl
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_STAGE=6_final \
+	  BLOCK_LEFS="$(if $(filter soria_fh,$*),$(BANK_VIEWS)/soria_bank.lef)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(BUILD)/$*/logs/final_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/final_image.log; exit 1; }
+
+# Bank views for the top, one corner a session, from constraints without the
+# port drivers
+BANK_VIEWS := $(BANK_DIR)/views
+
+define bank_view
+$(BANK_VIEWS)/soria_bank_$(2).lib $(3) &: $(BANK_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl constraints/soria_bank.func.sdc
+	@mkdir -p $(BANK_VIEWS)
+	LEVEL=soria_bank LEVEL_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_bank.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/views.tcl >$(BANK_DIR)/logs/views_$(2).log 2>&1 \
+	  || { tail -40 $(BANK_DIR)/logs/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call bank_view,SS,slow,$(BANK_VIEWS)/soria_bank.lef))
+$(eval $(call bank_view,TT,typical,))
+$(eval $(call bank_view,FF,fast,))
+
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
+.PHONY: cts-bank route-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
 
 floorplan-bank: $(BANK_DIR)/2_floorplan.odb
@@ -57,6 +100,10 @@ pdn-bank:       $(BANK_DIR)/3_pdn.odb
 scan-bank:      $(BANK_DIR)/4_scan.odb
 place-bank:     $(BANK_DIR)/5_place.odb $(BANK_DIR)/reports/place.png
 abstract-bank:  $(BANK_LEF) $(BANK_LIB)
+cts-bank:       $(BANK_DIR)/6_cts.odb
+route-bank:     $(BANK_DIR)/7_route.odb
+finish-bank:    $(BANK_DIR)/6_final.gds $(BANK_DIR)/reports/final.png
+views-bank:     $(BANK_VIEWS)/soria_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/soria_bank_$(corner).lib)
 
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 pdn-top:        $(TOP_DIR)/3_pdn.odb

@@ -1,0 +1,65 @@
+# =============================================================================
+# route.tcl : global route, repair, detailed route
+# =============================================================================
+
+source flow/common.tcl
+source flow/corners.tcl
+
+# Port budgets count from the built tree
+set ::clock_tree_built 1
+open_corner_stage 6_cts {SS FF}
+
+# Delay cells for hold, as in the tree stage
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+# A route that overflows stops the stage here.
+global_route -guide_file $level_dir/route.guide \
+  -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+tee -file $reports/route_global.rpt {report_wns -digits 1}
+tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+detailed_placement
+global_route -end_incremental
+check_placement -verbose -report_file_name $reports/route_legality.rpt
+estimate_parasitics -global_routing
+tee -file $reports/route_global.rpt -append {report_wns -digits 1}
+tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
+
+# Detailed route on the signal layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -verbose 1
+
+# Hold on extracted wires
+# The repair on global routes takes the long wires from scan_en down to the
+# SRAM enables as faster than extraction does. Ends that miss hold on the
+# routed wires are mended, and the nets that change are routed anew. A margin
+# just under zero keeps the repair off the request pins that meet hold
+# narrowly, which it would otherwise pad by the hundred.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/route_extracted.spef
+read_spef $level_dir/route_extracted.spef
+tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
+global_route -start_incremental
+repair_timing -hold -hold_margin -1
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -verbose 1
+check_antennas -report_file $reports/route_antenna.rpt
+
+save_stage 7_route
