@@ -76,6 +76,7 @@ module soria_bridge_fab
   logic                  settled;
   logic                  start_ok;
   logic                  start_commit;
+  logic                  launch_commit;
   logic                  start_read;
   logic                  request_q;
   logic                  commit_pending_q;
@@ -254,6 +255,11 @@ module soria_bridge_fab
   // Four-phase request
   assign start_ok = ~request_q & ~acknowledge_sync & settled & core_ready_sync;
   assign start_commit = commit_pending_q & start_ok;
+
+  // A commit raises the request at its own address phase, so a fabric reset
+  // in its data phase cannot cancel it. Only a commit that waits for the
+  // settling time after a reset is held pending.
+  assign launch_commit = start_commit | (commit_accept & start_ok);
   assign start_read = (state_q == READ_ISSUE) & ~commit_pending_q & start_ok;
 
   always_ff @(posedge fab_clk) begin
@@ -266,10 +272,10 @@ module soria_bridge_fab
     end else begin
       if (request_q & acknowledge_sync) begin
         request_q <= 1'b0;
-      end else if (start_commit | start_read) begin
+      end else if (launch_commit | start_read) begin
         request_q <= 1'b1;
       end
-      if (commit_accept) begin
+      if (commit_accept & ~start_ok) begin
         commit_pending_q <= 1'b1;
       end else if (start_commit) begin
         commit_pending_q <= 1'b0;
@@ -278,7 +284,7 @@ module soria_bridge_fab
   end
 
   always_ff @(posedge fab_clk) begin
-    if (start_commit) begin
+    if (launch_commit) begin
       command_read_q <= 1'b0;
     end else if (start_read) begin
       command_read_q <= 1'b1;
