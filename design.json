@@ -56,6 +56,7 @@
     "top": "soria_fh_tb",
     "files": [
       "model/soria_model_pkg.sv",
+      "tb/soria_tb_pkg.sv",
       "tb/soria_fh_tb.sv"
     ],
     "inc": [],

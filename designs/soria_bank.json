@@ -44,6 +44,7 @@
       "rtl/top/soria_spine.sv",
       "rtl/top/soria_fh.sv",
       "model/soria_model_pkg.sv",
+      "tb/soria_tb_pkg.sv",
       "tb/soria_fh_tb.sv"
     ],
     "inc": [],
