@@ -9,6 +9,11 @@ EQUIV := eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow
 
+# Timer of the flat runs
+# laypnr takes OpenSTA's commands and times both levels flat in about ten
+# seconds a session, where sta takes two minutes.
+TIMER := $(PNR)
+
 # Synthesis
 BANK_RTL := $(wildcard rtl/common/*.sv rtl/bank/*.sv)
 TOP_RTL  := $(BANK_RTL) $(wildcard rtl/top/*.sv)
@@ -24,3 +29,4 @@ $(BUILD)/soria_fh/1_synth.v: tools/synth.tcl $(TOP_RTL) $(wildcard constraints/s
 	grep -h FLOW-040 $(@D)/1_synth.log
 
 include tools/equiv.mk
+include tools/sim.mk
