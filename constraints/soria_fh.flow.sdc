@@ -17,5 +17,14 @@ set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
 # Setup of the test pins is judged only at sign-off, in the shift mode at 10 ns.
 # In this file the pins would meet the 800 ps core period and the fabric
 # crossing bound, which no tree across the die can do, and repair would spend
-# its effort there. Their hold stays timed.
+# its effort there. Their hold stays timed, so the functional mode's false
+# path on the scan inputs is taken back first.
+unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports {test_mode scan_en scan_in*}]
+
+# Reset bypass
+# In test mode core_rst_n passes its synchronizer straight to the reset
+# registers. The functional bound on core_rst_n counts from the mean clock
+# arrival, which leaves no time for that path, and repair would spend cells on
+# it. Sign-off times it in the shift mode.
+set_false_path -setup -from [get_ports core_rst_n] -to [get_cells {u_reset.core_reset_q* u_reset.ready_reset_q*}]

@@ -76,6 +76,20 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 800
 # No hold check on the asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n]
 
+# Reset bypass
+# With test_mode low the reset registers take the synchronizer's output, and
+# the pin reaches them only through the two synchronizer flops. The direct
+# path through the bypass selector is false here; the equivalence proof of
+# the placed netlist with test_mode held low shows that these registers do
+# not depend on the pin directly. The shift mode times it.
+set_false_path -from [get_ports core_rst_n] -to [get_cells {u_reset.core_reset_q* u_reset.ready_reset_q*}]
+
+# Scan inputs
+# With scan_en held low every scan flop takes its D input, so the scan inputs
+# reach only unselected SI pins. The equivalence proof with scan_en held low
+# shows that no register depends on them. The shift mode times these paths.
+set_false_path -from [get_ports scan_in*]
+
 # Clock crossings
 # fab_clk and core_clk are asynchronous. The bridge's request, acknowledge and
 # core-ready flag cross through two-flop synchronizers, and its staged words

@@ -71,6 +71,10 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[36]}]
 set_input_delay {*}$core_edge -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
+# The synchronizer still samples the pin in test mode, but its output is not
+# selected, so its two flops have no timed path from the pin here.
+set_false_path -from [get_ports core_rst_n] -to [get_cells {u_reset.u_rst_sync.*}]
+
 # Clock crossings
 # Both clocks run at 10 ns but stay asynchronous. Each crossing is bounded by
 # one period of the capturing clock, as in functional mode.

@@ -8,10 +8,16 @@ show. Findings R1 to R11 come from the first review and S1 to S5 from a second
 one. Each was settled in the plan or in the specification, and each is covered
 by a test or run.
 
-Testbench runs are named by their plusargs (``test=NAME``). ``make xcheck`` is
-the short four-state simulation, and ``make flat-timing`` the flat timing with
-extracted parasitics across both levels. Sign-off checks carry the names that
-the sign-off command gives them.
+Testbench runs are named by their plusargs (``test=NAME``). The top-level
+testbench has twelve runs, ``smoke``, ``categories``, ``ways``,
+``contention``, ``distinct``, ``burst_write``, ``backpressure``,
+``core_reset``, ``fab_reset``, ``reset_random``, ``bridge_reset`` and
+``workload``. ``make xcheck`` is the short four-state simulation, and
+``make scan-sim-bank`` and ``make scan-sim-top`` are the scan shift
+simulations through every chain. ``make check-floorplan`` holds both placed
+levels to their floorplan and scan targets, and ``make flat-timing`` is the
+flat timing with extracted parasitics across both levels. Sign-off checks
+carry the names that the sign-off command gives them.
 
 
 ========
@@ -40,7 +46,10 @@ the reason for none, and what covers it.
      - A core-ready flag (every bank out of reset with its table cleared) is
        synchronized into ``fab_clk``. While it is low, accesses that need the
        core get ERROR and a held request is withdrawn.
-     - ``test=core_reset``
+     - ``test=core_reset`` (commit and counter read refused while the flag is
+       0, and the first access after it rises), ``test=bridge_reset`` (a core
+       reset in each cycle of a commit and of a counter read),
+       ``test=reset_random``, sign-off ``crossings``
    * - R2
      - ``fab_rst_n`` falls just after a commit raised its request. Staging
        reset before the core copies it writes a zero or torn word to the
@@ -51,22 +60,29 @@ the reason for none, and what covers it.
        synchronized rising request. Staging, command and read-data registers
        have no reset. A transfer whose request has risen completes intact or
        not at all.
-     - ``test=bridge_reset``
+     - ``test=bridge_reset`` (a fabric reset in each cycle of a commit and of a
+       counter read, with the words beside the addressed one checked),
+       ``test=fab_reset``, ``test=reset_random``
    * - R3
      - Three lanes saturate one bank, so every lane queue stays busy. A table
        write ranked below the lanes never wins and the bus waits for the whole
        burst.
      - medium
      - The table-write holding register has fixed priority at the arbiter. A
-       commit is bounded to 20 ``fab_clk`` cycles whatever the traffic.
-     - ``test=burst_write``
+       commit leaves busy at 0 again within 13 ``fab_clk`` edges of its address
+       phase, whatever the traffic.
+     - ``test=burst_write`` (a commit inside a saturating burst of all four
+       lanes to one bank, measured at 9 ``fab_clk`` cycles),
+       ``test=contention``
    * - R4
      - The first write after ``fab_rst_n`` rises is sampled while a reset
        synchronizer still holds the slave. It ends OKAY and is lost.
      - medium
      - ``fab_rst_n`` is the AHB reset, released synchronously by the fabric,
        used without a synchronizer and timed as an AHB input.
-     - ``test=fab_reset``
+     - ``test=fab_reset`` and ``test=bridge_reset`` (a write and a read in the
+       first cycle after each release), sign-off ``constrained`` and ``slack``
+       (``fab_rst_n`` timed with the bus)
    * - R5
      - Midpoint registers on the request and credit paths of columns 2 and 3
        stretch the credit loop to 5 or 6 cycles. Four lanes streaming to four
@@ -75,8 +91,10 @@ the reason for none, and what covers it.
      - Midpoint registers removed. Every bank queue is one cycle from the
        launch register and every credit pulse one cycle from the counters, so
        the loop is 4 cycles for every bank.
-     - ``test=distinct``, ``make flat-timing`` and sign-off ``slack`` on the
-       launch to column 3 and column 0 to egress paths
+     - ``test=distinct`` (four lanes streaming to four distinct banks, in six
+       pairings that cover every column, four per cycle), ``test=workload``,
+       ``make flat-timing`` and sign-off ``slack`` on the launch to column 3
+       and column 0 to egress paths
    * - R6
      - No clock budget across the bank boundary. At FF a launch register next
        to bank 0 is followed by queue flops clocked up to 85 ps later, so hold
@@ -87,15 +105,19 @@ the reason for none, and what covers it.
        at SS and FF. SRAM clock pins hang on the bank's register tree. Hold
        budgets come from the closest placement.
      - ``make flat-timing`` at SS and FF in both modes, with the skew between
-       boundary registers, and sign-off ``clocks``
+       boundary registers, and sign-off ``clocks`` and ``slack`` of both
+       levels
    * - R7
      - A bank outline of 110 x 123 um at 54% leaves 1,688 um2 for cells after
        the SRAMs, less than the 3,800 scan flops alone need.
      - medium
-     - Outline re-estimated from the cells, flops and SRAM hold buffers as
-       121 x 132 um, die 574 x 359 um. Data registers carry no reset.
-     - First synthesis count in ``runs/``, sign-off ``placement`` of
-       ``soria_bank`` (utilization) and the floorplan check in CI
+     - Outline re-estimated from the cells, flops and SRAM hold buffers (121 x
+       132 um in the plan). The floorplan script now computes it from the
+       synthesized netlist at 54%, 114.48 x 126.63 um in a die of 557.28 x
+       348.30 um. Data registers carry no reset.
+     - Size and Floorplan sections of the specification,
+       ``make check-floorplan`` (bank utilization, keep-outs, macro
+       orientation), sign-off ``placement`` of ``soria_bank``
    * - R8
      - After reset a lookup to a set that software has not written reads X
        from every way, so ``evB_valid``, the miss pulse and the counters go
@@ -104,7 +126,7 @@ the reason for none, and what covers it.
      - Each bank clears its table after reset. ``rxN_ready`` and table writes
        wait for it, so a core reset empties the table.
      - ``make xcheck``, ``test=core_reset`` (a lookup in the first cycle after
-       ``rxN_ready`` rises misses)
+       ``rxN_ready`` rises misses), ``test=reset_random``
    * - R9
      - ``core_rst_n`` falls within a cycle while ``rxN_ready`` is high. The
        framer retires a record that the reset discards uncounted.
@@ -112,14 +134,16 @@ the reason for none, and what covers it.
      - ``rxN_ready`` is its register ANDed with a register of the synchronized
        reset, and the reset acts one edge after ``rxN_ready`` falls (amended
        by S2).
-     - ``test=core_reset``, ``test=reset_random``
+     - ``test=core_reset`` and ``test=reset_random`` (no record taken at the
+       edge where the reset acts), sign-off ``crossings``
    * - R10
      - The latency table listed 13 stages and stated 12 cycles, while
        counting its edges gives fewer.
      - low
      - Table recounted from edge 0. The latency is the difference of edge
        numbers (see S5).
-     - ``test=workload``
+     - ``test=workload`` (``FIGURE latency_cycles``), ``test=distinct``,
+       sign-off ``goals``
    * - R11
      - A first synthesis of 23,800 cells per bank would make ``WAYS`` of 3
        nearest, giving 24 SRAMs and 6,144 series.
@@ -127,7 +151,8 @@ the reason for none, and what covers it.
      - No change to the rule, because the requirements accept 2 to 4 ways.
        ``WAYS`` of 4 gives the 32 SRAMs, and a lower value needs a recorded
        reason.
-     - First synthesis count in ``runs/``, sign-off ``size``
+     - Size section of the specification (7,782 cells per bank at ``WAYS`` of
+       4), sign-off ``size``
    * - S1
      - ``core_clk`` enters at the west edge and the trunk takes 183 to 274 ps
        to reach column 3. With the egress registers balanced to the banks'
@@ -139,7 +164,7 @@ the reason for none, and what covers it.
        port registers, which sign-off's timing check uses. The chip's clock
        reaches ``core_clk`` early by the top's insertion delay, and the port
        registers are balanced within 30 ps.
-     - Sign-off ``clocks`` and ``slack`` on the placed and routed top,
+     - Sign-off ``clocks`` and ``slack`` on the routed top,
        ``make flat-timing``
    * - S2
      - Only the core is reset in mid-traffic. The asynchronous assertion drops
@@ -150,7 +175,9 @@ the reason for none, and what covers it.
      - Both edges of ``core_rst_n`` pass the synchronizer, and nothing uses
        the pin asynchronously. Ready gating and every reset come from
        registers. The minimum length (8 cycles) includes the added edges.
-     - ``test=core_reset``, ``test=reset_random``, sign-off ``crossings``
+     - ``test=core_reset``, ``test=reset_random`` (resets at their minimum
+       length from a random start state), sign-off ``crossings`` and
+       ``constrained``
    * - S3
      - Key K sits in way 0 with series 10. After a fabric reset, software
        writes K again to way 1 with series 5. Both ways hit, and a one-hot
@@ -159,14 +186,16 @@ the reason for none, and what covers it.
      - The lowest hit way wins, in the bank and the model. The interface
        specification states that a fabric reset keeps the table, so software
        must clear old entries before it reloads.
-     - ``test=ways``
+     - ``test=ways`` (a key in two ways and in all four)
    * - S4
      - ``ahb_hreadyout`` is ANDed with the reset, so it is low while
        ``fab_rst_n`` is low, which AHB-Lite forbids.
      - medium
      - The ``ahb_hreadyout`` register resets high with an OKAY response and is
        not gated by a reset. The master drives IDLE, so nothing is taken.
-     - ``test=fab_reset``, ``make xcheck``
+     - ``test=fab_reset``, ``test=bridge_reset`` and ``test=reset_random``
+       (``ahb_hreadyout`` high with OKAY in every cycle of a fabric reset),
+       ``make xcheck``
    * - S5
      - The plan stated 11 cycles, but its own definition, from edge 0 to the
        edge that launches ``evB_valid``, gives 10. The strategy logic would
@@ -175,4 +204,5 @@ the reason for none, and what covers it.
      - medium
      - Latency stated as 10 cycles, the difference of the edge numbers, and
        checked exactly on every uncontended lookup of every bank.
-     - ``test=smoke``, ``test=distinct``, ``test=workload``
+     - ``test=smoke``, ``test=distinct`` and ``test=workload`` (the exact
+       latency of every uncontended lookup), sign-off ``goals``

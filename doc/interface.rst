@@ -16,7 +16,8 @@ Ports
 soria_fh
 --------
 
-The top level has the ports below. All outputs come from registers.
+The top level has the ports below. All outputs come from registers, and each
+``rxN_ready`` from the AND of two registers.
 
 =================  =========  =====  ============  ===============================================
 Port               Direction  Width  Clock         Function
@@ -262,20 +263,21 @@ Ingress handshake
 =================
 
 A record is transferred at every rising edge of ``core_clk`` at which
-``rxN_valid`` and ``rxN_ready`` are both high. ``rxN_ready`` comes from a
-register and does not depend on ``rxN_valid``. The framer may change
+``rxN_valid`` and ``rxN_ready`` are both high. ``rxN_ready`` comes from
+registers and does not depend on ``rxN_valid``. The framer may change
 ``rxN_valid`` and ``rxN_data`` in any cycle, and values at an edge where
 ``rxN_ready`` is low are ignored.
 
 Each lane holds the records it has taken in a two-entry buffer until its decode
 stage takes them, oldest first. The decode stage takes a record at every edge
-at which the lane is not stalled. A lane is stalled while its request ready for
-launch is for a bank that has no credit left for the lane. ``rxN_ready`` is high
-in the cycle after edge t exactly when, after edge t, the buffer holds at most
-one record, ``core_ready`` is 1 and the core is out of reset. A lane that is
-not stalled therefore keeps ``rxN_ready`` high and takes one record per cycle.
-When a stall begins, the second entry takes the record that arrives in the
-cycle in which ``rxN_ready`` falls, and no record is lost.
+at which the lane is not stalled. A request that reaches the lane's launch
+stage and finds no credit left for its bank is held in the launch register,
+and the lane is stalled from the next cycle until that request is launched.
+``rxN_ready`` is high in the cycle after edge t exactly when, after edge t, the
+buffer holds at most one record, ``core_ready`` is 1 and the core is out of
+reset. A lane that is not stalled therefore keeps ``rxN_ready`` high and takes
+one record per cycle. When a stall begins, the second entry takes the record
+that arrives in the cycle in which ``rxN_ready`` falls, and no record is lost.
 
 Each lane holds 4 credits for each bank. A credit is spent when a request is
 sent to the bank and returns one cycle after the bank's ``req_credit`` pulse
@@ -319,9 +321,9 @@ is N.
 A table write arrives as a one-cycle ``tw_valid`` with ``tw_way``, ``tw_set``
 and ``tw_data``. The bank takes it into its holding register at that edge and
 grants it at the next edge, ahead of every lane, and the SRAM of that way takes
-the word at that edge. ``tw_done`` is launched at the edge after the grant. The
-top sends the next table write only after ``tw_done``. With ``WAYS`` below 4, a
-write to a way that does not exist changes nothing and still ends with
+the word at that edge. ``tw_done`` is launched at the same edge as the grant.
+The top sends the next table write only after ``tw_done``. With ``WAYS`` below
+4, a write to a way that does not exist changes nothing and still ends with
 ``tw_done``.
 
 ``table_ready`` is low from the first edge at which ``core_rst_n`` is low. After
@@ -342,8 +344,10 @@ The slave takes a transfer at a rising edge of ``fab_clk`` at which
 NONSEQ or SEQ. IDLE and BUSY get OKAY without wait states. Only ``ahb_haddr``
 bits 11:2 are decoded, and only word transfers (``ahb_hsize`` = 2) are
 supported. Every transfer ends with OKAY and no wait state except a counter
-read, which inserts wait states, and the ERROR cases below.
-``ahb_hrdata`` is valid only in the last cycle of a read's data phase.
+read, which inserts wait states, and the ERROR cases below. Reads of the
+fabric-side registers have no wait state, and a read right behind a write to
+the same register returns the written value. ``ahb_hrdata`` is valid only in
+the last cycle of a read's data phase.
 
 Register map
 ------------
@@ -376,12 +380,13 @@ Bits that the table does not name read 0 and ignore writes. ``TW_COMMIT`` reads
 reads 0 and ignores writes, with OKAY. The staging registers keep their
 contents through both resets, and their value after power-up is undefined. The
 counters are set to 0 by a core reset only. ``STATUS`` bit 0 (busy) is 1 while
-the bridge's request or its synchronized acknowledge is high, that is while a
-commit or a counter read is in flight. The request rises at the edge that takes
-the address phase of a commit, or of a counter read that finds busy 0, so a
-transfer right behind it already finds busy 1. ``STATUS`` bit 1 is
-``core_ready`` synchronized into ``fab_clk``. After a fabric reset busy reads 0
-and bit 1 shows the present flag.
+the bridge's request or its synchronized acknowledge is high, or a commit waits
+for the settling time after a fabric reset, that is while a commit or a counter
+read is in flight. A commit sets busy at the edge that takes its address phase,
+so a transfer right behind it already finds busy 1. ``STATUS`` bit 1 is
+``core_ready`` synchronized into ``fab_clk``, and shows the present flag from
+the first cycle after a fabric reset. What busy reads after a fabric reset is
+given under Resets.
 
 Counters
 --------
@@ -389,7 +394,9 @@ Counters
 Every counter is 32 bits wide, counts up by one per event in the core domain,
 and wraps from 2^32 - 1 to 0. ``LANE_ACCEPTED`` counts every record taken,
 whatever its category. ``LANE_STALLED`` counts the ``core_clk`` cycles in which
-the lane is stalled. ``BANK_HITS`` counts the events of the bank's lane. Once
+the lane is stalled and its held request still has no credit. The last cycle
+of each stall, in which the credit has returned, is not counted, so a stall of
+n cycles adds n - 1. ``BANK_HITS`` counts the events of the bank's lane. Once
 the pipeline is empty, the hits and misses of all banks add up to the records
 accepted on all lanes less those dropped and bad. A counter read returns the
 counter's value at one ``core_clk`` edge between the address phase and the end
@@ -402,11 +409,21 @@ A commit writes the staged table word to the bank, set and way that
 ``TW_ADDR`` gives. Software first waits for ``STATUS`` to read busy 0 and
 core-ready 1, then writes ``TW_DATA0`` to ``TW_DATA3`` and ``TW_ADDR``, then
 writes ``TW_COMMIT``. The commit ends with OKAY at once, and busy reads 1 until
-the word is in the table and the handshake has returned to rest. That takes at
-most 20 ``fab_clk`` cycles after the commit's data phase, whatever the lookup
-traffic, because the bank grants a table write ahead of every lane. Every
-record taken after busy reads 0 again sees the new word. An entry is removed by
-committing a word with the valid bit 0.
+the word is in the table and the handshake has returned to rest. Busy reads 0
+again at the latest at the 13th ``fab_clk`` edge after the commit's address
+phase, whatever the lookup traffic, because the bank grants a table write ahead
+of every lane. The request rises at the address phase and is taken by the core
+side within 3.2 ns, the word is written 2.4 ns later and the acknowledge rises
+2.4 ns after that. The fabric side sees the acknowledge within three edges and
+drops the request at the next, and the acknowledge falls within 3.2 ns and is
+seen low within three more edges. Every record taken after busy reads 0 again
+sees the new word. An entry is removed by committing a word with the valid bit
+0.
+
+A commit in the settling time after a fabric reset also ends with OKAY at once
+and sets busy. Its request rises when the settling time ends, and it then takes
+as long as any other. A fabric reset, or a fall of the core-ready flag, before
+its request has risen cancels it, and nothing is written.
 
 The table cannot be read back. A fabric reset keeps the table, so software that
 reloads the table after a fabric reset, without its record of what was written
@@ -417,9 +434,12 @@ Counter reads
 -------------
 
 A counter read inserts wait states until the value has returned and the
-handshake has returned to rest, so busy reads 0 after it. It takes at most 16
-wait states when busy is 0 at its address phase. When busy is 1, the read first
-waits for it to clear, and takes at most 36 wait states in all.
+handshake has returned to rest, so busy reads 0 after it. Its request rises at
+the first edge after the address phase at which a request may start. It takes
+at most 12 wait states when busy is 0 at its address phase, or 18 when the
+address phase falls in the settling time after a fabric reset. When busy is 1,
+the read first waits for the commit in flight, and takes at most 30 wait states
+in all.
 
 ERROR responses
 ---------------
@@ -434,10 +454,10 @@ address phase.
 * A write to ``TW_DATA0`` to ``TW_DATA3``, ``TW_ADDR`` or ``TW_COMMIT`` while
   busy is 1.
 * A write to ``TW_COMMIT`` or a counter read while the core-ready flag is 0.
-* A counter read during whose wait states the core-ready flag falls before the
-  acknowledge has been seen. The request is withdrawn. If the acknowledge and
-  the fall are seen at the same edge, the acknowledge wins and the read ends
-  with OKAY.
+* A counter read during whose wait states the core-ready flag reads 0 at an
+  edge before the acknowledge has been seen, or at the edge at which it is
+  first seen. The request is withdrawn. Once the acknowledge has been seen
+  with the flag at 1, the read ends with OKAY and the value read.
 
 
 ==================================
@@ -448,9 +468,9 @@ After a core reset each bank clears its table, as the bank interface gives, in
 256 cycles. The top registers the AND of the eight ``table_ready`` outputs as
 ``core_ready``. ``rxN_ready`` stays low until ``core_ready`` is 1, and the
 core-ready flag in ``STATUS`` follows it through a synchronizer. ``rxN_ready``
-rises between 256 and 270 ``core_clk`` cycles after ``core_rst_n`` rises. A
-lookup taken in the first cycle in which ``rxN_ready`` is high misses, because
-the table is empty.
+is first high after the 262nd or 263rd ``core_clk`` edge after ``core_rst_n``
+rises, as the synchronizer takes two or three edges. A lookup taken in the
+first cycle in which ``rxN_ready`` is high misses, because the table is empty.
 
 
 ======
@@ -471,9 +491,10 @@ A core reset (``core_rst_n`` low, ``fab_rst_n`` high) acts as follows.
   the table clear.
 * The table is cleared and every counter reads 0 afterwards.
 * ``core_ready`` falls with the reset of the top, and the core-ready flag
-  reads 0 within three ``fab_clk`` edges after that. From then the slave answers ERROR to every access that needs
-  the core, and withdraws a request that it holds. The fabric-only registers
-  keep working, and the staging registers keep their contents.
+  reads 0 within three ``fab_clk`` edges after that. From then the slave
+  answers ERROR to every access that needs the core, withdraws a request that
+  it holds and cancels a commit held pending. The fabric-only registers keep
+  working, and the staging registers keep their contents.
 * After ``core_rst_n`` rises the table clear runs, as the previous section
   gives.
 
@@ -482,23 +503,31 @@ Fabric reset alone
 
 A fabric reset (``fab_rst_n`` low, ``core_rst_n`` high) acts as follows.
 
-* The slave takes no transfer while ``fab_rst_n`` is low, and holds
-  ``ahb_hreadyout`` high with ``ahb_hresp`` low (OKAY). The AHB master drives
-  IDLE during reset, as AHB-Lite requires.
-* The bridge's request falls at the first edge of the reset. The transfer in
-  flight ends as the bridge table below gives.
+* The slave takes no transfer while ``fab_rst_n`` is low. From the first
+  ``fab_clk`` edge at which ``fab_rst_n`` is low it holds ``ahb_hreadyout``
+  high with ``ahb_hresp`` low (OKAY). The AHB master drives IDLE during reset,
+  as AHB-Lite requires.
+* The bridge's request falls at the first edge of the reset, and a commit held
+  pending is cancelled. A transfer in flight ends as the bridge table below
+  gives.
 * The table, the counters, the staging registers and the lookups are not
   affected.
-* The slave takes a transfer in the first cycle after ``fab_rst_n`` rises, and
-  busy reads 0 then.
+* The slave takes a transfer in the first cycle after ``fab_rst_n`` rises.
+  The fabric side starts no bridge request before the eighth ``fab_clk`` edge
+  at which ``fab_rst_n`` is high. This settling time gives an acknowledge of a
+  request cut short by the reset time to arrive. A commit within it is held
+  pending, and a counter read waits for its end.
+* Such an acknowledge can hold busy at 1 until the fifth ``fab_clk`` edge after
+  the first edge of the reset. A reset of the minimum length outlasts it, so
+  busy reads 0 from the first cycle after the release.
 
 Both resets
 -----------
 
 When both resets are asserted, each domain acts as above. They may be released
 in either order. After both releases, the fabric-only registers work from the
-first cycle after ``fab_rst_n`` rises, and accesses that need the core get
-ERROR until the core-ready flag reads 1.
+first cycle after ``fab_rst_n`` rises, with busy as for a fabric reset alone,
+and accesses that need the core get ERROR until the core-ready flag reads 1.
 
 Minimum lengths
 ---------------
@@ -512,36 +541,42 @@ resets the banks. The two cycles beyond these 6 ensure that every core control
 flop has taken the reset, and the bridge's request synchronizer shows the
 present level, before the pin rises.
 
-``fab_rst_n`` must stay low for at least 4 ``fab_clk`` cycles. It acts at the
-first edge at which it is low, which clears the bridge's request. The core then
-sees the request low within three ``core_clk`` edges (2.4 ns) and drops any
-acknowledge at the next edge, 3.2 ns in all, which is within two ``fab_clk``
-cycles. The fabric's acknowledge and core-ready synchronizers then take two
-more edges to show the present levels. After 4 cycles no stale acknowledge
-remains, so busy reads 0 and a new request cannot be taken for the old one.
-The core has also copied the staged word of a request that rose before the
-reset, within 3.2 ns, so a write to the staging registers after the release
-cannot change a commit in flight.
+``fab_rst_n`` must stay low for at least 8 ``fab_clk`` cycles. It acts at the
+first edge at which it is low, which clears the bridge's request, a commit held
+pending and the settling counter. A request that rose at the edge before has
+been taken by the core side, which copies the staged word within 3.2 ns of the
+rise, so a staging write after the release cannot change a commit in flight.
+The core side finishes a job whose request fell, raises its acknowledge and
+drops it again, and is back at rest within 6.8 ns of the reset's first edge.
+The fabric's synchronizer shows the fallen acknowledge two edges later, by the
+fifth edge of the reset, so busy reads 0 when a reset of 8 cycles ends and the
+slave takes a staging write or commit in the first cycle after the release.
+The settling counter keeps a late acknowledge from being taken for a new
+request, which cannot start before the eighth edge after the release.
 
 Bridge transfer in flight
 -------------------------
 
-The core side takes a request only after it has seen the request low since its
-last request or its reset, and only while ``core_ready`` is 1. It raises the
-acknowledge only if the request stayed high until the job was done. A request
-that has risen is always seen by the core, because it stays high for at least
-one ``fab_clk`` cycle. The table gives how a transfer in flight ends when one
-side is reset.
+The core side takes a request only when it is at rest, after it has seen the
+request low since its last request or its reset, and only while
+``core_ready`` is 1. When the job is done it raises the acknowledge for at
+least one ``core_clk`` cycle, whether or not the request is still high, and
+drops it once it sees the request low. A request that has risen is always seen
+by the core, because it stays high for at least one ``fab_clk`` cycle. The
+table gives how a transfer in flight ends when one side is reset.
 
 =======================================  ========================================  ========================================
 Transfer in flight                       Fabric reset alone                        Core reset alone
 =======================================  ========================================  ========================================
-commit, before the acknowledge           carried out with the staged word, and     abandoned, and the request is withdrawn
-                                         ended without an acknowledge
+commit held pending (settling time)      cancelled, nothing is written             cancelled when the core-ready flag
+                                                                                   falls, nothing is written
+commit, request risen, no acknowledge    carried out with the staged word, and     abandoned, and the request is withdrawn
+                                         the acknowledge that follows is not used
 commit, acknowledge raised               carried out, the handshake returns to     carried out, then cleared with the
                                          rest                                      table, the acknowledge falls
-counter read, before the acknowledge     ended with the bus, the core side         ended with ERROR and the request is
-                                         finishes without an acknowledge           withdrawn
+counter read, no acknowledge seen        ended with the bus, the core side         ended with ERROR and the request is
+                                         finishes, and its acknowledge is not      withdrawn
+                                         used
 counter read, acknowledge seen           ended with the bus                        ended with OKAY and the value read
                                                                                    before the reset
 =======================================  ========================================  ========================================
@@ -593,11 +628,17 @@ resource, or states that the order is free.
    * - Two commits
      - They are carried out one at a time in the order written, because a
        commit is refused with ERROR while busy is 1. This holds across a
-       fabric reset, because the core side finishes a commit before it takes
-       the next request.
+       fabric reset, because the core side is back at rest before the settling
+       time ends, and no request starts before then.
    * - A staging write while a commit is busy
      - ERROR, and nothing changes. The commit proceeds with the word staged
        before it.
+   * - A read right behind a write to the same fabric-side register
+     - The read returns the written value, without a wait state.
+   * - A commit in the settling time after a fabric reset
+     - OKAY at once, and busy reads 1. The request rises when the settling time
+       ends. A fabric reset or a fall of the core-ready flag before then
+       cancels the commit.
    * - A counter read while a commit is busy
      - The read waits for the commit and then completes.
    * - A counter read and a count in the same cycle

@@ -45,13 +45,14 @@ Data flow
 =========
 
 A record passes the stages below from west to east. The ingress lane takes it
-into a two-entry skid buffer, decodes it over three stages and hashes it. The
-crossbar launch register drives a broadcast bus for each lane along the spine,
-with one valid for each bank, and the addressed bank writes the request into
-the queue of that lane. The bank's arbiter grants one request a cycle. The
-granted request addresses every way, the ways' read data is registered, the
-compare selects the hit way, and the bank registers the event at its pins. The
-event crosses the spine to the egress register of its lane at the east edge.
+into a two-entry skid buffer, decodes it and builds its key over two stages,
+and hashes it at the third. The crossbar launch register drives a broadcast bus
+for each lane along the spine, with one valid for each bank, and the addressed
+bank writes the request into the queue of that lane. The bank's arbiter grants
+one request a cycle. The granted request addresses every way, the ways' read
+data is registered, the compare selects the hit way, and the bank registers the
+event at its pins. The event crosses the spine to the egress register of its
+lane at the east edge.
 
 Table writes take a separate path. The AHB slave stages the word and its
 address in the fabric domain. A commit crosses to ``core_clk`` through a
@@ -84,10 +85,11 @@ Edge   Place        Work
 4      top, west    crossbar launch (bank decode, credit check, broadcast register)
 5      bank         lane queue write
 6      bank         arbitration, SRAM address and enable captured by every way,
-                    price multiply starts
-7      bank         SRAM read data registered
-8      bank         compare of all ways, series select, price multiply ends
-9      bank         event register at the bank's pins
+                    issue register takes the price and its code
+7      bank         SRAM read data registered, price times 10 when 6 - d is odd
+8      bank         compare of all ways, series select, price rows reduced to a
+                    sum and a carry word
+9      bank         event register at the bank's pins, taking the price's final add
 10     top, east    egress register launches ``evB_valid`` and ``evB_data``
 =====  ===========  ===================================================================
 
@@ -95,8 +97,9 @@ The latency is the difference of the edge numbers, 10 cycles, against a limit
 of 18. Every bank has the same registers on its path, so the latency is the
 same for all eight by construction. A stage added for timing goes into every
 bank's path at the same place, and the latency stated in the interface
-specification changes with it. The price multiply runs beside the SRAM read
-from edge 6 to edge 8 and adds no cycle.
+specification changes with it. The price rescale runs beside the SRAM read and
+the compare from edge 6 to edge 9. Its last add feeds the event register at
+edge 9, so it adds no cycle.
 
 No register stands between the launch register and the bank queues, nor
 between a bank's credit register and the top's credit counters. A request
@@ -129,25 +132,36 @@ spine transport     table-write bus with one pipeline register at the spine midd
                     return wires
 egress              event output registers for the eight lanes
 AHB bridge          AHB-Lite slave on ``fab_clk``, table word staging, request and
-                    acknowledge crossing to ``core_clk``
+                    acknowledge crossing to ``core_clk``, settling counter
 counters            records accepted, dropped by category and bad, and stall cycles
                     for each lane, hits, misses and table writes for each bank
 reset and test      reset synchronizer, reset pipeline to the banks, core-ready flag,
                     ``test_mode`` bypass
 ==================  =================================================================
 
-A lane stalls its registers of edges 1 to 4 together by clock enable while its
-request ready for launch is for a bank that has no credit for the lane. The skid
-buffer takes the record that arrives in the cycle in which ``rxN_ready`` falls.
+When the request at a lane's launch stage finds no credit for its bank, the
+launch register takes it and holds it. The lane then stalls its buffer head and
+its registers of edges 1 to 3 by enable until a credit returns and the held
+request is launched. The skid buffer takes the record that arrives in the cycle
+in which ``rxN_ready`` falls.
 
-The bridge's core side takes a request only when the synchronized request is
-high, it has seen the request low since the last request it took or since its
-reset, and ``core_ready`` is 1. It copies the fabric's staging registers at the
-edge at which it takes the request. It raises the acknowledge when the job is
-done and the request has stayed high throughout, and drops it when the
-synchronized request is low. A request that falls before the job is done is
-finished without an acknowledge. The fabric side starts a request only while
-its synchronized acknowledge is low.
+The bridge's core side takes a request only when it is at rest, the
+synchronized request is high, it has seen the request low since the last
+request it took or since its reset, and ``core_ready`` is 1. It copies the
+fabric's staging registers at the edge at which it takes the request. When the
+job is done it raises the acknowledge for at least one cycle, whether or not the
+request is still high, and drops it once the synchronized request is low.
+
+The fabric side starts a request only while its request and synchronized
+acknowledge are low, the core-ready flag is 1, and 8 ``fab_clk`` cycles have
+passed since ``fab_rst_n`` was released. The settling counter that sets this
+time gives an acknowledge of a request cut short by the reset time to arrive
+and pass, so that it is never taken for the acknowledge of a new request. A
+commit raises the request at the edge that takes its address phase. Within the
+settling time it is held pending and raised once the time ends, and a fabric
+reset or a fall of the core-ready flag before then cancels it. A counter read
+raises the request at the first edge after its address phase at which a
+request may start.
 
 Bank
 ----
@@ -165,7 +179,9 @@ table clear         after reset, a zero word to every set of every way (256 cycl
                     then ``table_ready``
 ways (x ``WAYS``)   one ``soria_sram`` wrapper each around ``fakeram_256x128``
 compare             key equality and valid per way, lowest hit way selects the series
-rescale             32 x 20 bit multiply by a power of ten over three stages
+rescale             price times 10^(6-d) in three steps, a times-10 step (edge 7),
+                    a carry-save sum of up to five shifted rows (edge 8) and the
+                    final add, which the event register takes (edge 9)
 event               event assembly, output register, miss pulse
 credit return       one registered pulse per lane when a queue entry is freed
 ==================  =================================================================
@@ -173,17 +189,19 @@ credit return       one registered pulse per lane when a queue entry is freed
 Wrappers
 --------
 
-SRAMs are reached only through ``soria_sram``, clock gates only through
-``soria_clock_gate`` (the kit's ICG cell, its test enable on ``scan_en``), and
-synchronizers only through ``soria_sync`` (two flops, no reset). The kit's
-Verilog model of ``fakeram_256x128`` ORs on writes and drives X after a cycle
-without ``ce_in``, so the project uses its own model with correct writes, and
-the design reads ``rd_out`` only in the cycle after a read. The wrapper forces
-the SRAM's enable and write enable low while ``scan_en`` is high.
+SRAMs are reached only through ``soria_sram``, the RTL's clock gates only
+through ``soria_clock_gate`` (the kit's ICG cell, its test enable on
+``scan_en``), and synchronizers only through ``soria_sync`` (two flops, no
+reset). The kit's Verilog model of ``fakeram_256x128`` ORs on writes and drives
+X after a cycle without ``ce_in``, so the project uses its own model with
+correct writes, and the design reads ``rd_out`` only in the cycle after a read.
+The wrapper forces the SRAM's enable and write enable low while ``scan_en`` is
+high.
 
-Only control state is reset. Queue entries, pipeline data, the bridge's staging
-and command registers and its read-data register have no reset. This saves area
-and keeps the bridge's data stable while either side is reset.
+Only control state is reset. Queue entries, pipeline data, the egress data
+registers, the bridge's staging and command registers and its read-data
+register have no reset. This saves area and keeps the bridge's data stable
+while either side is reset.
 
 
 ======
@@ -204,24 +222,36 @@ Clock         Mode     Period    Frequency   Setup uncertainty    Hold uncertain
 ``fab_clk``   shift    10 ns     100 MHz     40 ps                8 ps
 ============  =======  ========  ==========  ===================  ==================
 
-Three signals cross between the clocks, each through a ``soria_sync``: the
-bridge's request (fabric to core), its acknowledge and the core-ready flag (core
-to fabric). The staging, command and read-data registers cross without a
+Three signals cross between the clocks, each through a ``soria_sync``. They are
+the bridge's request (fabric to core), its acknowledge and the core-ready flag
+(core to fabric). The staging, command and read-data registers cross without a
 synchronizer, because the handshake holds them stable from before the request
-rises until after the acknowledge is seen. Every crossing path and the
-``core_rst_n`` input to its synchronizer are bounded to 0.8 ns by a maximum
-delay that ignores clock latency, and have no hold check.
+rises until after the acknowledge is seen. Every crossing path is bounded by one
+period of the capturing clock, 0.8 ns into ``core_clk`` and 2.0 ns into
+``fab_clk`` in ``func``, by a maximum delay that ignores clock latency, and has
+no hold check. The ``core_rst_n`` input to its synchronizer is bounded to
+0.8 ns alike.
 
-Clock gating is used throughout. Every register group with an enable (queue
-entries, stalled lane stages, staging registers) is clocked through a
-``soria_clock_gate``.
+Clock gating is used throughout. The bank's RTL places 28 gates through
+``soria_clock_gate``, one for each queue entry and each enabled pipeline,
+read, compare, rescale, event and holding register group. Synthesis adds a gate
+for every group of eight or more register bits that share an enable, 562 at the
+top and none in the bank. The scan step joins the test enable of every gate to
+``scan_en``, and the clock tree step gives every gate the kit's ICGx4 cell. A
+queue entry's gate clocks 169 flops, and an ICGx1 would need two buffer levels
+behind it. The tree would then clock the gate about 170 ps ahead of its flops,
+and its enable, which comes from the request pins, would miss the gating
+check.
 
-The bank's clock tree serves its registers and its SRAM clock pins from one
-tree, with no separate macro tree. The bank's clock pin sits at the middle of
-its pin edge. The top's tree runs as a trunk along the spine and reaches each
-bank's clock pin early by that bank's insertion delay, as the bank's timing view
-gives it at each corner. The clock budget across the boundary is given under
-Budgets.
+The tree builder bounds the skew of each level's tree to 20 ps. The bank's
+SRAM clock pins are taken off the clock net while the tree is built. Each then
+gets a buffer of its own beside its pin, fed from the tree net that brings the
+pin nearest to the mean arrival at the bank's registers, so the SRAMs are
+clocked with the registers and not from a separate tree. The bank's clock pin
+sits at the middle of its pin edge. The top's tree runs as a trunk along the
+spine and reaches each bank's clock pin early, by the insertion delay that the
+bank's timing view gives at each corner less 40 ps. The clock budget across the
+boundary is given under Budgets.
 
 
 ======
@@ -232,13 +262,15 @@ Resets
 two-flop ``soria_sync`` in the ``core_clk`` domain, and no logic uses the pin
 asynchronously. The synchronizer's output ``core_reset`` (active high) is
 registered once at the west end of the spine. That register ``core_reset_q``
-resets every core control flop of the top synchronously and gates every ready
-output (``rxN_ready`` is its ready register ANDed with ``~core_reset_q``). It
-also drives the reset register at the spine middle, whose output is every
-bank's ``core_rst_n`` pin (active low, synchronous). The reset therefore takes
-effect in the top one edge after ``rxN_ready`` falls, and in the banks one edge
-after that. In ``test_mode`` the synchronizer is bypassed and ``core_reset``
-follows the pin.
+resets every core control flop of the top synchronously. It also drives the
+reset register at the spine middle, whose output is every bank's
+``core_rst_n`` pin (active low, synchronous). Four more registers, loaded
+from the synchronizer at the same edge as ``core_reset_q``, gate the ready
+outputs. Each ``rxN_ready`` is its ready register ANDed with the inverse of its
+lane's copy, one gate behind two registers. ``rxN_ready`` therefore falls at
+the edge at which ``core_reset_q`` rises, one edge before the top's flops take
+the reset and two before the banks' flops. In ``test_mode`` the synchronizer is
+bypassed and ``core_reset`` follows the pin.
 
 After the release, each bank clears its table and raises ``table_ready``. The
 top registers the AND of the eight ``table_ready`` outputs as ``core_ready``,
@@ -249,7 +281,9 @@ holds every ``rxN_ready`` low until it is 1, and passes it through a
 by the fabric. It is the synchronous reset of the fabric domain without a
 synchronizer, and is timed as an AHB input. The ``ahb_hreadyout`` register
 resets to 1 and the ``ahb_hresp`` register to 0, and neither is gated by a
-reset.
+reset. The slave takes a transfer in the first cycle after ``fab_rst_n`` rises,
+and its settling counter keeps the bridge from starting a request for 8 cycles,
+as given under Units.
 
 All other flops use a synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset. What each reset does at the ports, and its minimum length,
@@ -260,12 +294,26 @@ is given in the interface specification (Resets).
 Test
 ====
 
-Every flop except the two flops of the ``core_rst_n`` synchronizer is on a scan
-chain. No chain mixes clock domains, and no chain ends on the first stage of a
-synchronizer. Each bank has 4 chains in ``core_clk``. The top has 4 chains in
+Every flop except the eight flops of the three synchronizers is on a scan
+chain. The synchronizers are the ``core_rst_n`` synchronizer, the bridge's
+request synchronizer in ``core_clk`` and the two-bit synchronizer of the
+acknowledge and the core-ready flag in ``fab_clk``. No chain mixes clock
+domains. Each bank has 4 chains in ``core_clk``. The top has 4 chains in
 ``core_clk`` and 1 in ``fab_clk``, so ``soria_fh`` has 8 x 4 + 4 + 1 = 37 scan
-inputs and 37 scan outputs. Chains are balanced in length within each level
-and domain, and are stitched by location after the first global placement.
+inputs and 37 scan outputs. The flops of each clock are cut into chains of
+equal length, as the table below gives, and stitched by location after the
+first global placement. Each flop's scan input takes the previous flop's QN
+output, so a bit is inverted at every link.
+
+The chain lengths are those of the stitched layouts (scan_chains.txt).
+
+=============================  ==================  ==============
+Chains                         Clock               Flops each
+=============================  ==================  ==============
+bank, 4 in each copy           ``core_clk``        980 or 981
+top core chains, 4             ``core_clk``        1,709 or 1,710
+top fabric chain, 1            ``fab_clk``         180
+=============================  ==================  ==============
 
 Scan port indices map to chains as the table shows. ``scan_out`` uses the same
 index as ``scan_in``.
@@ -288,6 +336,11 @@ every clock gate through its test enable and holds the SRAMs' enables low. In
 Floorplan
 =========
 
+The floorplan scripts compute the outline of each level from its synthesized
+netlist and place the SRAMs, banks and pins by query. The figures below are
+those that the scripts give, as the floorplan reports of both levels
+(floorplan.rpt) and their placed pins show them.
+
 Arrangement
 -----------
 
@@ -300,218 +353,270 @@ pipeline registers, and the east end holds the egress registers. The spine is
 the crossbar's own placement region. The channel limit of 10 um applies to the
 gaps between neighbouring banks in a row.
 
-The sketch below shows the first-estimate outline in um (not to scale).
+The sketch below shows the outline in um (not to scale).
 
 .. code-block:: text
 
-   y=359 +----+---------+--+---------+--+---------+--+---------+----+
-         |    | u_bank0 |  | u_bank1 |  | u_bank2 |  | u_bank3 |    |
-         |    |   MX    |  |   MX    |  |   MX    |  |   MX    |    |
-   y=227 |    +---------+--+---------+--+---------+--+---------+    |
-         |west                       spine                     east|
-   y=132 |    +---------+--+---------+--+---------+--+---------+    |
-         |    | u_bank4 |  | u_bank5 |  | u_bank6 |  | u_bank7 |    |
-         |    |   R0    |  |   R0    |  |   R0    |  |   R0    |    |
-   y=0   +----+---------+--+---------+--+---------+--+---------+----+
-         x=0  40       161 171      292 302      423 433      554  574
+   y=348.30 +-----+---------+--+---------+--+---------+--+---------+-----+
+            |     | u_bank0 |  | u_bank1 |  | u_bank2 |  | u_bank3 |     |
+            |     |   MX    |  |   MX    |  |   MX    |  |   MX    |     |
+   y=221.67 |     +---------+--+---------+--+---------+--+---------+     |
+            |west                        spine                       east|
+   y=126.63 |     +---------+--+---------+--+---------+--+---------+     |
+            |     | u_bank4 |  | u_bank5 |  | u_bank6 |  | u_bank7 |     |
+            |     |   R0    |  |   R0    |  |   R0    |  |   R0    |     |
+   y=0      +-----+---------+--+---------+--+---------+--+---------+-----+
+            x=0                                                    x=557.28
 
 Banks 0 to 3 form the north row from west to east, and banks 4 to 7 the south
-row. Column c holds banks c and c+4. The partition master has all signal pins on
-its north edge. South-row copies are placed R0 and north-row copies MX, so every
-copy faces the spine and keeps its pins in the same west-to-east order. The
-table gives each placement's lower-left corner on the first-estimate die.
+row. Column c holds banks c and c+4. The partition master has all signal pins
+on its north edge. South-row copies are placed R0 and north-row copies MX, so
+every copy faces the spine and keeps its pins in the same west-to-east order.
+The table gives each placement's lower-left corner.
 
-==========  ==============  ===========
-Instance    Origin (um)     Orientation
-==========  ==============  ===========
-u_bank0     (40, 227)       MX
-u_bank1     (171, 227)      MX
-u_bank2     (302, 227)      MX
-u_bank3     (433, 227)      MX
-u_bank4     (40, 0)         R0
-u_bank5     (171, 0)        R0
-u_bank6     (302, 0)        R0
-u_bank7     (433, 0)        R0
-==========  ==============  ===========
+==========  ====================  ===========
+Instance    Origin (um)           Orientation
+==========  ====================  ===========
+u_bank0     (46.224, 221.670)     MX
+u_bank1     (170.640, 221.670)    MX
+u_bank2     (295.056, 221.670)    MX
+u_bank3     (419.472, 221.670)    MX
+u_bank4     (46.224, 0.000)       R0
+u_bank5     (170.640, 0.000)      R0
+u_bank6     (295.056, 0.000)      R0
+u_bank7     (419.472, 0.000)      R0
+==========  ====================  ===========
 
-Inside the master the four SRAMs (16.72 x 84.00 um each, signal pins on one
-long edge on M4) stand along the south edge in two mirrored pairs. The pin edges
-of each pair face a compare channel of 24.06 um between them. Keep-outs of 2 um
-separate the SRAMs from the bank's west, south and east edges and the two pairs
-from each other. The queue and event logic lies in a band 46 um deep along the
-pin edge. The channel gives each SRAM's signal pins room for about five hold
-buffers. The table gives the SRAM placement in the master on the
-first-estimate outline.
+Rows stop 1.08 um from every bank. The rows left in the channels are narrower
+than 14 um and would get no taps, so they are dropped, and the channels hold no
+cells.
 
-=====  ===============  ===========  ============================
-Way    Origin (um)      Orientation  Pin edge
-=====  ===============  ===========  ============================
-0      (2.00, 2.00)     MY           east, facing channel 0
-1      (42.78, 2.00)    R0           west, facing channel 0
-2      (61.50, 2.00)    MY           east, facing channel 1
-3      (102.28, 2.00)   R0           west, facing channel 1
-=====  ===============  ===========  ============================
+Bank master
+-----------
+
+Inside the master the four SRAMs (16.72 x 84.00 um each, signal pins on one long
+edge on M4) stand along the south edge in two pairs. In each pair the west way
+is turned R180 and the east way flipped MX, so both pin edges face a compare
+channel of 23.80 um between them. Both orientations bring the read data pins to
+the north end of the macro, beside the compare and event logic, and leave the
+address and control pins at the south end, whose paths from the arbiter have
+slack to spare. The SRAMs lie flush with the core's west, south and east edges,
+and the backs of the two pairs abut at the middle, because a row piece under
+14 um beside a macro gets no taps.
+
+Rows stop 1.08 um from every SRAM. Along each pin edge, beyond that halo and the
+row's end cap, a strip 2.052 um wide is held to half density while cells are
+placed, which keeps room for the SRAM's hold buffers (estimate). The finishing
+step removes the strips before fill. The queue, arbiter, compare and event
+logic fills the band of rows above the SRAMs, 41.5 um deep along the pin edge,
+and the rows of the two compare channels.
+
+The table gives the SRAM placement, each origin being the lower-left corner of
+the placed macro. Channel 0 spans x = 16.72 to 40.52 um and channel 1
+x = 73.96 to 97.76 um.
+
+=====  ================  ===========  ============================
+Way    Origin (um)       Orientation  Pin edge
+=====  ================  ===========  ============================
+0      (0.000, 0.024)    R180         east, facing channel 0
+1      (40.520, 0.024)   MX           west, facing channel 0
+2      (57.240, 0.024)   R180         east, facing channel 1
+3      (97.760, 0.024)   MX           west, facing channel 1
+=====  ================  ===========  ============================
 
 Bank outline
 ------------
 
-The bank outline follows from its cells at 54% utilization (cells, taps and
-SRAMs over the core). The figures below are first estimates from 22,000 cells,
-about 3,800 of them scan flops and about 600 hold buffers on the SRAM inputs.
-The first synthesis count corrects them here.
+The bank outline follows from its content at 54% utilization (cells, taps and
+SRAMs over the core). The floorplan script adds up the content of the
+synthesized netlist as the table gives. The hold buffers are taken as five
+BUFx2 cells on each of the 472 SRAM inputs that logic drives (118 of each
+SRAM, its 20 constant data bits aside), because the SRAM's view asks about
+50 ps of hold at every corner. That view is typical only, so this figure is an
+estimate.
 
-==================================================  ==========
-Item                                                Area (um2)
-==================================================  ==========
-4 SRAMs at 16.72 x 84.00 um                         5,618
-3,800 scan flops at 1.35 x 0.27 um                  1,385
-18,200 other cells and taps, about 0.09 um2 each    1,620
-total                                               8,623
-==================================================  ==========
+==========================================================  ==========
+Item                                                        Area (um2)
+==========================================================  ==========
+standard cells of the synthesized netlist                   1,595.4
+3,922 flops grown to their scan twins (1.08 to 1.35 um)     285.9
+hold buffers at the SRAM inputs (estimate)                  172.0
+4 SRAMs at 16.72 x 84.00 um                                 5,617.9
+taps (estimate)                                             94.1
+total                                                       7,765.3
+==========================================================  ==========
 
-At 54% the core needs 8,623 / 0.54 = 15,969 um2. The outline is 121 x 132 um
-(15,972 um2). Its height holds the SRAMs with their keep-out (86.0 um) and the
-pin-edge band, and its width holds the four SRAMs (66.88 um), the two compare
-channels and three keep-outs. The
-floorplan script snaps the outline to the row and track grids.
+At 54% the core needs 7,765.3 / 0.54 = 14,380 um2. Keeping the first
+estimate's ratio of 132 to 121 between height and width, the width is
+sqrt(14,380 x 121 / 132) = 114.81 um, cut to the 0.432 um step at which sites
+and M5 tracks meet, 114.48 um. The height is 14,380 / 114.48 = 125.61 um, cut
+to the 0.27 um row, 125.55 um. The content fills 7,765.3 / (114.48 x 125.55) =
+54.0% of the core. A margin of four rows (1.08 um) above the core holds the
+pins clear of the straps, so the bank's die is 114.48 x 126.63 um. The placed
+bank fills 53% of its core (place_summary.rpt) and the routed bank 55%
+(final_summary.rpt), with its repair, tree and hold cells.
 
 Spine height
 ------------
 
 All horizontal top-level traffic runs in the spine, because the banks block M1
 to M6 and M7 is vertical. The busiest cut lies between columns 2 and 3. It
-carries 676 request bits (4 lanes x 169), 678 event bits (6 banks x 113, valid
-included), the table-write bus (119 bits) and the return paths, about 1,500
-wires (estimate). These may use at most half of the M4 and M6 tracks across the
-spine. The ASAP7 technology LEF gives a horizontal pitch of 0.048 um on M4 and
-0.064 um on M6, so a spine of height H offers H / 0.048 + H / 0.064 = 36.46 H
-tracks. Half of them carry 1,500 wires when H is at least 1,500 / 18.23 =
-82.3 um. The spine is 95 um high, which gives 1,979 M4 and 1,484 M6 tracks.
-Half of these, 1,731, leave 15% margin for the clock trunk, the power straps of
-the spine's own rows and the spine's local wiring.
+carries 676 request bits (4 lanes x 169), 666 event bits (6 banks x 111, the
+valid and data bits 111:2), the table-write bus (118 shared wires and 2
+valids) and the return paths, about 1,500 wires (estimate). These may use at
+most half of the M4 and M6 tracks across the spine. The ASAP7 technology LEF
+gives a horizontal pitch of 0.048 um on M4 and 0.064 um on M6, so a spine of
+height H offers H / 0.048 + H / 0.064 = 36.46 H tracks. Half of them carry
+1,500 wires when H is at least 1,500 / 18.23 = 82.3 um. The spine is 95 um set
+on the row grid, 352 rows or 95.04 um, which gives 1,980 M4 and 1,485 M6
+tracks. Half of these, 1,732, leave 13% margin for the clock trunk, the power
+straps of the spine's own rows and the spine's local wiring.
 
 Die size
 --------
 
-The die size follows from the outline, the spine and the strips at the two
-ends. The west strip (40 um) holds the ingress lanes, the crossbar launch, the
-bridge and the counters beside the spine's mouth. The east strip (20 um) holds
-the egress registers and the event pins that extend beyond the spine. Both
-strip widths are first estimates.
+The die size follows from the bank, the spine and the strips at the two ends.
+The channel between neighbouring banks is 9.936 um, the largest multiple of
+0.432 um within the 10 um limit. Banks and channels stand on that step, so
+every copy's pins fall on the top's tracks. The west and east strips take the
+width that the 1.6 ratio leaves, two to one. The west strip holds the ingress
+lanes, the crossbar launch, the bridge and the counters beside the spine's
+mouth, and the east strip holds the egress registers. The table gives the sums.
 
-============  ===========================================  ==========
-Dimension     Sum                                          Size (um)
-============  ===========================================  ==========
-width         40 + 4 x 121 + 3 x 10 + 20                   574
-height        2 x 132 + 95                                 359
-============  ===========================================  ==========
+============  ==============================================  ==========
+Dimension     Sum                                             Size (um)
+============  ==============================================  ==========
+height        2 x 126.63 + 95.04                              348.30
+width         1.6 x 348.30, 1,290 steps of 0.432              557.28
+strips        557.28 - 4 x 114.48 - 3 x 9.936                 69.552
+west strip    two thirds of 69.552, on the 0.432 step         46.224
+east strip    69.552 - 46.224                                 23.328
+============  ==============================================  ==========
 
-The ratio is 574 / 359 = 1.599. The area outside the banks is 206,066 - 8 x
-15,972 = 78,290 um2. At the bank's mean cell area the top's 18,000 cells take
-about 2,500 um2 of it, some 3%, so the top is sized by its wires and not by its
+The ratio is 557.28 / 348.30 = 1.600. Bank column c starts at x = 46.224 + c x
+124.416 um. The area outside the banks is 557.28 x 348.30 - 8 x 114.48 x
+126.63 = 78,128 um2. The top's routed cells take 6,028 um2 of it
+(final_summary.rpt), some 8%, so the top is sized by its wires and not by its
 cells.
+
+Each of the 888 egress registers (``evB_valid`` and ``evB_data[111:2]`` of
+each lane) is placed in its pin's row at the east end of the strip and fixed
+there. Left to the placer, these registers settle halfway between the banks and
+the pins, where the 320 ps output budget fails while their inputs have half a
+cycle to spare.
 
 Pins
 ----
 
-All die pins lie on the west and east edges, on M4, one every third M4 track
-(0.144 um), snapped to the track grid. The west edge holds the groups below
-from north to south. The ingress lanes and the core clock and reset fill 650
-slots (93.6 um) centred on the spine's axis, with ``core_clk`` on the axis, so
-that the trunk starts at the middle of the spine's mouth.
+All die pins lie on the west and east edges on M4, each on an M4 track. The
+ingress lanes and the core clock and reset fill the spine's mouth. Their 650
+pins are spread evenly from y = 126.63 to 221.67 um, 0.144 or 0.192 um apart.
+``core_clk`` lies 0.05 um above the spine's axis (y = 174.15 um), so that the
+trunk starts at the middle of the mouth. The bus, the fabric clock and reset,
+the test pins and the scan inputs stand north of the mouth, one every fourth
+M4 track (0.192 um). The table gives the west edge from north to south.
 
-========================================================  =====  ====================
-Group, north to south                                     Pins   Place
-========================================================  =====  ====================
-``ahb_*``, ``fab_clk``, ``fab_rst_n``                     115    north of the lanes
-``rx0_*``, ``rx1_*``                                      324    spine's mouth
-``core_clk``, ``core_rst_n``                              2      spine axis
-``rx2_*``, ``rx3_*``                                      324    spine's mouth
-``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[36]``    39     south of the lanes
-========================================================  =====  ====================
+======================================================  =====  ======================
+Group, north to south                                   Pins   y (um)
+======================================================  =====  ======================
+``ahb_hsel`` to ``ahb_hready`` (bus inputs)             79     251.148 to 236.172
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``        34     235.980 to 229.644
+``fab_clk``, ``fab_rst_n``, ``test_mode``, ``scan_en``  4      229.452 to 228.876
+``scan_in[36]`` to ``scan_in[0]``                       37     228.684 to 221.772
+``rx0_*``                                               162    221.580 to 198.060
+``rx1_*``                                               162    197.916 to 174.348
+``core_clk``, ``core_rst_n``                            2      174.204 and 174.060
+``rx2_*``                                               162    173.916 to 150.396
+``rx3_*``                                               162    150.252 to 126.684
+======================================================  =====  ======================
 
-Within each lane the order from north to south is ``rxN_valid``,
-``rxN_ready``, then ``rxN_data[159]`` down to ``rxN_data[0]``.
+Within each lane the order from north to south is ``rxN_valid``, then
+``rxN_data[159]`` down to ``rxN_data[0]``, then ``rxN_ready``.
 
-The bank master carries its 931 signal pins on its north edge, on M5, one every
-second M5 track (0.096 um), in a span of 89.4 um centred on the edge. The groups
-run from west to east as the table shows, which puts ``core_clk`` at 59.9 um,
-within 1 um of the edge's middle.
+The bank master carries its 931 signal pins on its north edge on M5. They are
+spread evenly between corner keep-outs of 2 um, each on an M5 track, 0.096 or
+0.144 um apart. The table gives the groups from west to east. The request pins
+are interleaved bit by bit, ``req0_valid`` to ``req3_valid`` first and then
+``req0_data[168]`` to ``req3_data[168]`` and so on down to bit 0, so that each
+queue bit and its arbitration mux lie together. ``core_clk`` and ``scan_en``,
+which reach every flop, take the middle of the edge, at x = 57.132 and
+57.228 um, between ``req3_data[54]`` and ``req0_data[53]``.
 
-==================================================================  =====
-Group, west to east                                                 Pins
-==================================================================  =====
-``req0_*``, ``req1_*``                                              340
-``tw_valid``, ``tw_way``, ``tw_set``, ``tw_data``                   119
-``core_clk``, ``core_rst_n``                                        2
-``req2_*``, ``req3_*``                                              340
-``req_credit[3:0]``, ``tw_done``, ``table_ready``                   6
-``ev_valid``, ``ev_miss``, ``ev_data[111:0]``                       114
-``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``     10
-==================================================================  =====
+================================================================  =====  ======================
+Group, west to east                                               Pins   x (um)
+================================================================  =====  ======================
+``reqN_valid``, ``reqN_data``, ``core_clk``, ``scan_en``          682    2.076 to 82.860
+``ev_valid``, ``ev_miss``, ``ev_data[111]`` to ``[0]``            114    83.004 to 96.396
+``req_credit[0]`` to ``[3]``                                      4      96.540 to 96.876
+``tw_valid``, ``tw_way``, ``tw_set``, ``tw_data``                 119    96.972 to 110.988
+``tw_done``, ``table_ready``, ``core_rst_n``, ``test_mode``       4      111.132 to 111.468
+``scan_in[C]`` and ``scan_out[C]`` in pairs, C = 0 to 3           8      111.612 to 112.428
+================================================================  =====  ======================
 
 East-edge pin order
 -------------------
 
-The east edge carries the event lanes in bank order from north to south,
-followed by the scan outputs. This order is the hand-off to the strategy block.
-Each lane's 113 pins are contiguous, ``evB_valid`` first, then ``evB_data[111]``
-down to ``evB_data[0]``. The 904 event pins are centred on the spine's axis at
-the 0.144 um pitch, and slot k (0 at the north end) lies (451.5 - k) x 0.144 um
-north of the axis. The table gives each lane's slots and its span.
+The east edge carries the event lanes of the north row, then the scan outputs
+at the spine's axis, then the event lanes of the south row, from north to
+south. This order is the hand-off to the strategy block. Each lane's 113 pins
+are contiguous, ``evB_valid`` first, then ``evB_data[111]`` down to
+``evB_data[0]``. The 941 pins are spread evenly from y = 2.0 to 346.3 um, each
+on an M4 track, 0.336 or 0.384 um apart. The table gives each group's span.
 
-=============================  ===========  ===============================
-Lane                           Slots        Span from the spine's axis (um)
-=============================  ===========  ===============================
-``ev0_*`` (bank 0)             0 to 112     +65.02 to +48.89
-``ev1_*`` (bank 1)             113 to 225   +48.74 to +32.62
-``ev2_*`` (bank 2)             226 to 338   +32.47 to +16.34
-``ev3_*`` (bank 3)             339 to 451   +16.20 to +0.07
-``ev4_*`` (bank 4)             452 to 564   -0.07 to -16.20
-``ev5_*`` (bank 5)             565 to 677   -16.34 to -32.47
-``ev6_*`` (bank 6)             678 to 790   -32.62 to -48.74
-``ev7_*`` (bank 7)             791 to 903   -48.89 to -65.02
-``scan_out[0]`` to ``[36]``    905 to 941   -65.30 to -70.49
-=============================  ===========  ===============================
-
-Slot 904 is left empty between the last event pin and the first scan output.
-The axis lies at y = 179.5 um on the first-estimate die.
+=============================  =====  ======================
+Group, north to south          Pins   y (um)
+=============================  =====  ======================
+``ev0_*`` (bank 0)             113    346.140 to 305.148
+``ev1_*`` (bank 1)             113    304.764 to 263.772
+``ev2_*`` (bank 2)             113    263.436 to 222.444
+``ev3_*`` (bank 3)             113    222.060 to 181.116
+``scan_out[36]`` to ``[0]``    37     180.732 to 167.580
+``ev4_*`` (bank 4)             113    167.196 to 126.204
+``ev5_*`` (bank 5)             113    125.868 to 84.876
+``ev6_*`` (bank 6)             113    84.492 to 43.548
+``ev7_*`` (bank 7)             113    43.164 to 2.172
+=============================  =====  ======================
 
 
 ================
 Power and layers
 ================
 
-Banks route signals on M1 to M6, and the top routes signals up to M7. M8 and
-M9 carry power only. The grid of each level is given in the table below.
+Banks route signals on M2 to M6 and their clock tree on M4 to M6, because M1
+holds the cells' pins and rails. The top routes signals on M2 to M7 and its
+clock tree on M4 to M7. M8 and M9 carry power only. The grid of each level is
+given in the table below. Every strap layer carries VDD and VSS straps in pairs
+at the pitch given.
 
-=======  ==========  ===========  ====================================================
-Level    Layer       Direction    Use
-=======  ==========  ===========  ====================================================
-bank     M1, M2      horizontal   rails on every row
-bank     M5          vertical     straps, also over the SRAMs' M4 supply stripes
-bank     M6          horizontal   straps, which are the bank's supply pins
-top      M1 to M6    as the bank  rails and straps of the top's own rows
-top      M7          vertical     straps that join the banks' M6 pins
-top      M8          horizontal   VDD and VSS straps in pairs along the bump rows
-top      M9          vertical     VDD and VSS straps in pairs along the bump columns
-=======  ==========  ===========  ====================================================
+=======  ==========  ===========  ==================  ===============================================
+Level    Layer       Direction    Width, pitch (um)   Use
+=======  ==========  ===========  ==================  ===============================================
+bank     M1, M2      horizontal   0.018, every row    rails
+bank     M5          vertical     0.12, 5.4           straps, also over the SRAMs' M4 supply stripes
+bank     M6          horizontal   0.288, 5.4          straps, which are the bank's supply pins
+top      M1 to M6    as the bank  as the bank         rails and straps of the top's own rows
+top      M7          vertical     0.544, 10.8         straps that join the banks' M6 pins
+top      M8          horizontal   1.6, 40             a pair along each bump row
+top      M9          vertical     1.6, 40             a pair along each bump column, supply pins
+=======  ==========  ===========  ==================  ===============================================
 
 The feed points are VDD and VSS bumps on M9 on a 40 um square grid centred on
-the die. VDD and VSS alternate in a checkerboard, VDD where the column and row
-numbers add to an even number, so each net's bumps form a staggered array. On
-the first-estimate die the columns lie at x = 27 + 40i um (i = 0 to 13) and the
-rows at y = 19.5 + 40j um (j = 0 to 8), which gives 126 bumps, 63 of each net.
-Each bump lands on the M9 strap of its own net beside its column's centre line.
-Its feed point for the IR analysis is that strap at the bump's y.
+the die, each bump centre at least 5 um from the die edge. On the die of
+557.28 x 348.30 um the grid has 14 columns at x = 18.64 + 40i um (i = 0 to 13)
+and 9 rows at y = 14.15 + 40j um (j = 0 to 8), which gives 126 bumps. VDD and
+VSS alternate in a checkerboard, VDD where i + j is even, so each net has 63
+bumps in a staggered array. The pair of M9 straps along a column has VDD
+centred 1.6 um west of the column line and VSS 1.6 um east of it, and the M8
+pair along a row has VDD south of the row line and VSS north of it. Each bump
+lands on the M9 strap of its own net. Its feed point for the IR analysis is
+that strap at the bump's y, as the power grid script lists them (bumps.rpt).
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The bank may drop 1.0% from its M6 pins to its cells and
 SRAMs, and the top 2.0% from the bumps to the banks' pins and its own cells. At
 the typical corner (0.70 V) these are 7.0 mV and 14.0 mV. The analysis counts
 3.5 mW for each SRAM at full load (14 mW in each bank, 112 mW in all), because
-the SRAM's Liberty view is typical only. Strap widths and the M7 pitch are set
-by the power grid script to meet these limits.
+the SRAM's Liberty view is typical only, so the drops found are estimates.
 
 
 =======
@@ -532,15 +637,20 @@ Clock budget
 Port budgets count from the mean clock arrival at the port registers, which is
 the reference that sign-off's timing check uses. The top's input, output and
 ready registers at its ports are balanced to within 30 ps of that mean, at SS
-and at FF. The chip's clock tree reaches the ``core_clk`` pin early by the
-top's insertion delay, as the top's timing view gives it at each corner, in the
-same way that the top's trunk reaches each bank's clock pin early by that
-bank's insertion delay. The bank's port registers and the top's boundary
-registers are clocked within 30 ps of each other at SS and at FF. The length of
-the trunk along the spine therefore costs no budget. An egress register at the
-east end has 800 - 320 - 24 = 456 ps for its clock-to-output time, the output
-buffer and the short wire to its pin, wherever the clock pin lies. The
-same convention holds for ``fab_clk`` at the AHB ports.
+and at FF, and the tree builder bounds each level's skew to 20 ps. The chip's
+clock tree reaches the ``core_clk`` pin early by the top's insertion delay, as
+the top's timing view gives it at each corner. In the same way the top's trunk
+reaches each bank's clock pin early, by the bank's insertion delay less 40 ps.
+The insertion delay in the bank's view is that of its latest register, 248 ps
+at SS, while its input and output port registers are clocked 218 ps and 240 ps
+after the pin on average. The bank's port registers and the top's boundary
+registers must be clocked within 30 ps of each other at SS and at FF, and the
+40 ps centres the first on the second. The length of the trunk along the spine
+therefore costs no budget. An
+egress register at the east end has 800 - 320 - 24 = 456 ps for its
+clock-to-output time, the output buffer and the short wire to its pin,
+wherever the clock pin lies. The same convention holds for ``fab_clk`` at the
+AHB ports.
 
 Boundary budgets
 ----------------
@@ -564,13 +674,15 @@ clock at FF with the early derate. A bank input can therefore change 30 - 19.7
 top register that captures a bank output can be clocked 30 ps after that edge
 and needs up to 8 ps of hold, so a bank output must hold for 38 ps (minimum
 output delay -38 ps). The top's own ports have minimum delays of 0. The hold
-buffers that the closest placement needs are counted in the size estimates.
+cells that the closest placement needs are added by the layout flow and are
+part of the routed counts under Size.
 
-The table gives each budget in ps. The bank's inputs are ``reqN_*``, ``tw_*``
-and ``core_rst_n``, with 60% of the period outside. Its outputs are ``ev_*``,
-``req_credit``, ``tw_done`` and ``table_ready``, with 65% outside. The AHB
-budgets are shares of the 2.0 ns ``fab_clk`` period. The setup uncertainty is
-taken from the inside share, as each level's SDC applies it.
+The table gives each budget in ps. The bank's inputs are ``reqN_*``, ``tw_*``,
+``core_rst_n`` and ``scan_in``, with 60% of the period outside. Its outputs are
+``ev_*``, ``req_credit``, ``tw_done``, ``table_ready`` and ``scan_out``, with
+65% outside. The AHB budgets are shares of the 2.0 ns ``fab_clk`` period. The
+setup uncertainty is taken from the inside share, as each level's SDC applies
+it.
 
 =======================================  ========  =======  ===========
 Boundary                                 Outside   Inside   Inside less
@@ -583,10 +695,16 @@ top output ``rxN_ready``                 360       440      416
 top outputs ``evB_*``                    320       480      456
 top AHB inputs and ``fab_rst_n``         1,000     1,000    960
 top AHB outputs                          1,000     1,000    960
+top scan pins, core chains               160       640      616
+top scan pins, fabric chain              400       1,600    1,560
 =======================================  ========  =======  ===========
 
+In ``shift`` the bank keeps its shares of the 10 ns period (6.0 ns and 6.5 ns
+outside) and its hold figures. At the top the functional ports keep their
+budgets, and the scan pins and ``core_rst_n`` take 2.0 ns outside.
 ``test_mode`` and ``scan_en`` are held constant in each mode by case analysis.
-``core_rst_n`` at the top is an asynchronous input, bounded as a crossing.
+In ``func`` ``core_rst_n`` at the top is an asynchronous input, bounded as a
+crossing.
 
 Flat timing with extracted parasitics across both levels, at SS and FF in both
 modes, checks these budgets and the clock agreement between boundary registers.
@@ -596,10 +714,32 @@ modes, checks these budgets and the clock agreement between boundary registers.
 Size
 ====
 
-The estimates are 22,000 cells for each bank and 18,000 for the top, which is
-8 x 22,000 + 18,000 = 194,000 cells with 32 SRAMs. The first synthesis counts
-the cells. ``WAYS`` is then set within 2 to 4 to come nearest the estimate, as
-the requirements allow. ``WAYS`` of 4 gives the 32 SRAMs and 8,192 series. A
-lower value is chosen only if it comes clearly nearer, and its reason is
-recorded. If the design is still far from the estimate, the planned size is
-corrected here. Logic is never added or removed to reach a size.
+The estimates were 22,000 cells for each bank and 18,000 for the top, which is
+8 x 22,000 + 18,000 = 194,000 cells with 32 SRAMs. The first synthesis counted
+7,782 cells in the bank, its 4 SRAMs and 3,922 flops among them, and 22,057 at
+the top, its 8 bank instances and 7,047 flops among them. ``WAYS`` stays at 4,
+the largest value that the requirements accept. The bank is below its estimate
+at every accepted value, so no other value comes nearer, and 4 gives the 32
+SRAMs and 8,192 series.
+
+The planned size is therefore corrected here to the first synthesis counts,
+7,782 cells for each bank and 22,049 for the top's own cells, which is
+8 x 7,782 + 22,049 = 84,305 cells in all, 32 of them SRAMs. Logic is never
+added to reach a size.
+
+The table gives the count of each level at every stage, with the design's
+total of eight banks and the top. The counts include the SRAMs and leave out
+the top's 8 bank instances, the taps and the fill. The layout adds 1,864 taps
+in each bank and 8,752 at the top. The present synthesis, which keeps every
+register under its own name for the equivalence checks, counts 7,027 flops at
+the top.
+
+=================================================  ==========  ==========  ==========
+Count                                              Bank        Top         Design
+=================================================  ==========  ==========  ==========
+estimate                                           22,000      18,000      194,000
+first synthesis, the planned size                  7,782       22,049      84,305
+present synthesis (1_synth.results.txt)            7,767       23,336      85,472
+placed (place_summary.rpt)                         9,343       35,557      110,301
+routed (final_summary.rpt)                         12,297      45,743      144,119
+=================================================  ==========  ==========  ==========
