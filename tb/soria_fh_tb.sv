@@ -280,11 +280,12 @@ module soria_fh_tb;
       if (any_ready) begin
         if (!release_seen || core_low_edges != 0) begin
           fail($sformatf("rxN_ready high at edge %0d while core_rst_n is held low", core_edge + 1));
-        end else if (core_edge + 1 - release_edge < longint'(CLEAR_CYCLES)) begin
-          fail($sformatf("rxN_ready rose %0d cycles after core_rst_n rose, before the table clear", core_edge + 1 - release_edge));
-        end else if (core_edge + 1 - release_edge > longint'(READY_RISE_LIMIT)) begin
-          fail($sformatf("rxN_ready rose %0d cycles after core_rst_n rose, limit %0d", core_edge + 1 - release_edge,
-                         READY_RISE_LIMIT));
+        end else if (core_edge + 1 - release_edge < longint'(READY_RISE_FIRST)) begin
+          fail($sformatf("rxN_ready rose at edge %0d after core_rst_n rose, before the table clear ends (edge %0d or %0d)",
+                         core_edge + 1 - release_edge, READY_RISE_FIRST, READY_RISE_LAST));
+        end else if (core_edge + 1 - release_edge > longint'(READY_RISE_LAST)) begin
+          fail($sformatf("rxN_ready rose at edge %0d after core_rst_n rose, expected edge %0d or %0d",
+                         core_edge + 1 - release_edge, READY_RISE_FIRST, READY_RISE_LAST));
         end
         if (!all_ready) begin
           fail($sformatf("rxN_ready of the four lanes rise apart at edge %0d", core_edge + 1));
@@ -301,10 +302,10 @@ module soria_fh_tb;
         for (int l = 0; l < 4; l++) begin
           capture_first[l] = 1'b1;
         end
-      end else if (release_seen && core_edge + 1 - release_edge > longint'(READY_RISE_LIMIT) && !rise_late_reported) begin
+      end else if (release_seen && core_edge + 1 - release_edge > longint'(READY_RISE_LAST) && !rise_late_reported) begin
         rise_late_reported = 1'b1;
-        fail($sformatf("rxN_ready still low %0d cycles after core_rst_n rose, limit %0d", core_edge + 1 - release_edge,
-                       READY_RISE_LIMIT));
+        fail($sformatf("rxN_ready still low at edge %0d after core_rst_n rose, expected it high after edge %0d or %0d",
+                       core_edge + 1 - release_edge, READY_RISE_FIRST, READY_RISE_LAST));
       end
     end else if (judging) begin
       for (int l = 0; l < 4; l++) begin
@@ -654,9 +655,10 @@ module soria_fh_tb;
     if (last_commit_fab > worst_commit_fab) begin
       worst_commit_fab = last_commit_fab;
     end
-    if (epoch == scoreboard.core_reset_epoch && last_commit_fab > COMMIT_LIMIT_FAB + 1) begin
-      fail($sformatf("commit to bank %0d set %0d way %0d: busy read 1 %0d fab cycles after the commit, limit %0d",
-                     scoreboard.pending_bank, scoreboard.pending_set, scoreboard.pending_way, last_commit_fab, COMMIT_LIMIT_FAB));
+    if (epoch == scoreboard.core_reset_epoch && last_commit_fab + 1 > COMMIT_CLEAR_EDGES) begin
+      fail($sformatf("commit to bank %0d set %0d way %0d: busy read 1 up to fab edge %0d after the address phase, limit %0d",
+                     scoreboard.pending_bank, scoreboard.pending_set, scoreboard.pending_way, last_commit_fab + 1,
+                     COMMIT_CLEAR_EDGES));
     end
     if (epoch == scoreboard.core_reset_epoch) begin
       scoreboard.commit_finish();
@@ -875,6 +877,15 @@ module soria_fh_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Core reset of the minimum length from the present moment
+  task automatic core_reset_now();
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    scoreboard.core_reset_begin();
+    #(real'(CORE_RESET_CYCLES) * core_period + 0.1);
+    core_rst_n = 1'b1;
+  endtask
+
   // Fabric reset, synchronous
   task automatic fab_reset_assert();
     @(negedge fab_clk);
@@ -909,7 +920,7 @@ module soria_fh_tb;
     while (ready_low_window || !judging) begin
       @(negedge core_clk);
       waited++;
-      if (waited > 2 * READY_RISE_LIMIT + 100) begin
+      if (waited > 2 * READY_RISE_LAST + 100) begin
         fail("core did not come out of reset");
         return;
       end
@@ -1048,7 +1059,8 @@ module soria_fh_tb;
       fail($sformatf("counter read behind a commit gave %0d (%s), expected %0d", transfers[0].rdata,
                      transfers[0].error ? string'("ERROR") : string'("OKAY"), scoreboard.model.counters.writes[6] + 1));
     end
-    commit_wait(transfers[0].address_edge - 1, scoreboard.core_reset_epoch);
+    wait_bridge();
+    scoreboard.commit_finish();
     void'(send(2, lookup_record(series), 0, 1'b1));
     drain();
 
@@ -1242,6 +1254,9 @@ module soria_fh_tb;
     int             epoch;
     int             bank;
     int             way;
+    int             last;
+    logic [31:0]    address;
+    string          where;
 
     load_pool(2);
     lanes_a = '{0, 0, 0, 1, 1, 2};
@@ -1323,52 +1338,41 @@ module soria_fh_tb;
     end
 
     // Writes while busy
+    // Each round stages a word and commits it, then writes right behind the
+    // commit and reads STATUS last, which must still show busy.
     item = pool.pick_entry(4);
     series = item.series;
-    entry = series_entry(series, 18'h1234);
-    wait_bridge();
-    epoch = scoreboard.core_reset_epoch;
-    scoreboard.commit_begin(series.bank, series.set, item.way, entry);
-    transfers.delete();
-    transfers = soria_stimulus::staging_transfers(series.bank, series.set, item.way, entry);
-    transfers.push_back(write_transfer(TW_COMMIT, 32'h0));
-    transfers.push_back(read_transfer(STATUS));
-    transfers.push_back(write_transfer(TW_DATA0, 32'hDEAD_BEEF));
-    transfers.push_back(write_transfer(TW_ADDR, soria_stimulus::address_word(0, 0, 0)));
-    transfers.push_back(write_transfer(TW_COMMIT, 32'h0));
-    transfers.push_back(read_transfer(TW_DATA0));
-    transfers.push_back(read_transfer(TW_ADDR));
-    transfers.push_back(write_transfer(32'h01C, 32'hFFFF_FFFF));
-    transfers.push_back(write_transfer(STATUS, 32'hFFFF_FFFF));
-    transfers.push_back(write_transfer(LANE_BASE, 32'hFFFF_FFFF));
-    ahb_run(transfers);
-    for (int i = 12; i < 15; i++) begin
-      if (transfers[i].error) begin
-        fail($sformatf("contention: write to %03h while busy answered ERROR, expected OKAY", transfers[i].address));
-      end
+    address = soria_stimulus::address_word(series.bank, series.set, item.way);
+    for (int round = 0; round < 5; round++) begin
+      entry = series_entry(series, 18'h1234 + 18'(round));
+      wait_bridge();
+      epoch = scoreboard.core_reset_epoch;
+      scoreboard.commit_begin(series.bank, series.set, item.way, entry);
+      transfers = soria_stimulus::staging_transfers(series.bank, series.set, item.way, entry);
+      transfers.push_back(write_transfer(TW_COMMIT, $urandom));
+      last = transfers.size();
+      transfers = {transfers, soria_stimulus::busy_writes(round, entry, address)};
+      transfers.push_back(read_transfer(STATUS));
+      ahb_run(transfers);
+      where = $sformatf("contention: round %0d of writes while busy", round);
+      soria_response::expect_answers(transfers, 0, last - 1, 1'b0, where);
+      soria_response::expect_answers(transfers, last, transfers.size() - 2, round >= 2, where);
+      soria_response::expect_value(transfers[transfers.size() - 1], 32'h3, where);
+      commit_wait(transfers[5].done_edge, epoch);
+
+      // Nothing changed
+      transfers = soria_stimulus::staging_reads();
+      transfers.push_back(read_transfer(STATUS));
+      transfers.push_back(read_transfer(32'h01C));
+      transfers.push_back(read_transfer(BANK_BASE + 32'h4C));
+      ahb_run(transfers);
+      soria_response::expect_staging(transfers, 0, entry, address, where);
+      soria_response::expect_value(transfers[5], 32'h2, where);
+      soria_response::expect_value(transfers[6], 32'h0, where);
+      soria_response::expect_value(transfers[7], 32'h0, where);
+      void'(send(round % 4, lookup_record(series), 0, 1'b1));
+      drain();
     end
-    for (int i = 0; i < 6; i++) begin
-      if (transfers[i].error) begin
-        fail($sformatf("contention: staging write to %03h answered ERROR", transfers[i].address));
-      end
-    end
-    if (transfers[6].error || transfers[6].rdata[0] !== 1'b1) begin
-      fail("contention: STATUS right after a commit does not show busy");
-    end
-    for (int i = 7; i < 10; i++) begin
-      if (!transfers[i].error) begin
-        fail($sformatf("contention: write to %03h while busy answered OKAY, expected ERROR", transfers[i].address));
-      end
-    end
-    if (transfers[10].error || transfers[10].rdata !== soria_stimulus::entry_word(entry, 0)) begin
-      fail($sformatf("contention: TW_DATA0 reads %08h after a refused write, expected %08h", transfers[10].rdata, soria_stimulus::entry_word(entry, 0)));
-    end
-    if (transfers[11].error || transfers[11].rdata !== soria_stimulus::address_word(series.bank, series.set, item.way)) begin
-      fail($sformatf("contention: TW_ADDR reads %08h after a refused write", transfers[11].rdata));
-    end
-    commit_wait(transfers[5].done_edge, epoch);
-    void'(send(0, lookup_record(series), 0, 1'b1));
-    drain();
     check_counters("contention");
   endtask
 
@@ -1497,10 +1501,11 @@ module soria_fh_tb;
         table_commit(fresh.bank, fresh.set, way, series_entry(fresh, 18'h22222));
       end
     join
-    $display("burst_write: commit took %0d fab cycles inside the burst, %0d when idle (limit %0d); bank %0d idle %0d of 260 cycles",
-             last_commit_fab, idle_commit, COMMIT_LIMIT_FAB, bank, gaps);
-    if (last_commit_fab > COMMIT_LIMIT_FAB) begin
-      fail($sformatf("burst_write: commit took %0d fab cycles inside the burst, limit %0d", last_commit_fab, COMMIT_LIMIT_FAB));
+    $display("burst_write: busy read 0 at fab edge %0d after a commit's address phase inside the burst, %0d when idle (limit %0d); bank %0d idle %0d of 260 cycles",
+             last_commit_fab + 1, idle_commit + 1, COMMIT_CLEAR_EDGES, bank, gaps);
+    if (last_commit_fab + 1 > COMMIT_CLEAR_EDGES) begin
+      fail($sformatf("burst_write: busy read 0 at fab edge %0d after a commit's address phase inside the burst, limit %0d",
+                     last_commit_fab + 1, COMMIT_CLEAR_EDGES));
     end
     if (unfair != 0) begin
       fail($sformatf("burst_write: a lane waited through 8 grants of bank %0d to other lanes (%0d times)", bank, unfair));
@@ -1705,6 +1710,75 @@ module soria_fh_tb;
     load_pool(1);
     probe_all_banks(1'b1);
     check_counters("core_reset");
+
+    // Counter read behind a commit, cut by a core reset
+    // The pin falls a half fab cycle before the commit's address phase, so the
+    // flag still reads 1 at both address phases and falls while the read waits
+    // for the commit, which the reset abandons.
+    attempted = new_series(2);
+    entry = series_entry(attempted, next_number());
+    wait_bridge();
+    transfers = soria_stimulus::staging_transfers(attempted.bank, attempted.set, 1, entry);
+    ahb_run(transfers);
+    transfers.delete();
+    transfers.push_back(write_transfer(TW_COMMIT, $urandom));
+    transfers.push_back(read_transfer(LANE_BASE + 32'h20));
+    transfers.push_back(read_transfer(STATUS));
+    fork
+      ahb_run(transfers);
+      begin
+        @(negedge fab_clk);
+        core_reset_now();
+      end
+    join
+    $display("core_reset: counter read behind a commit ended %s after %0d wait states",
+             soria_response::answer(transfers[1]), transfers[1].waits);
+    soria_response::expect_answers(transfers, 0, 0, 1'b0, "core_reset: commit as the pin falls");
+    soria_response::expect_answers(transfers, 1, 1, 1'b1, "core_reset: counter read waiting behind a commit");
+    if (transfers[1].error && transfers[1].waits < 2) begin
+      fail("core_reset: counter read behind a commit refused at its address phase, the flag was still 1");
+    end
+    soria_response::expect_value(transfers[2], 32'h0, "core_reset: STATUS after the refused counter read");
+    wait_core_ready();
+    wait_bridge();
+    void'(send(3, lookup_record(attempted), 0, 1'b1));
+    drain();
+
+    // Counter read cut by a core reset, then a core reset inside the table clear
+    transfers.delete();
+    transfers.push_back(read_transfer(BANK_BASE + 32'h28));
+    transfers.push_back(read_transfer(STATUS));
+    fork
+      ahb_run(transfers);
+      begin
+        @(negedge fab_clk);
+        core_reset_now();
+        core_cycles(100);
+        core_reset_pulse(CORE_RESET_CYCLES, 0.5);
+      end
+    join
+    $display("core_reset: counter read ended %s after %0d wait states", soria_response::answer(transfers[0]),
+             transfers[0].waits);
+    soria_response::expect_answers(transfers, 0, 0, 1'b1, "core_reset: counter read as the pin falls");
+    if (transfers[0].error && transfers[0].waits < 2) begin
+      fail("core_reset: counter read refused at its address phase, the flag was still 1");
+    end
+    soria_response::expect_value(transfers[1], 32'h0, "core_reset: STATUS after the refused counter read");
+    wait_core_ready();
+    $display("core_reset: reset 100 cycles into the table clear, rxN_ready rose at edge %0d after the second release",
+             last_recovery_cycles);
+    if (last_recovery_cycles < READY_RISE_FIRST || last_recovery_cycles > READY_RISE_LAST) begin
+      fail($sformatf("core_reset: rxN_ready rose at edge %0d after a reset inside the table clear, expected %0d or %0d",
+                     last_recovery_cycles, READY_RISE_FIRST, READY_RISE_LAST));
+    end
+    wait_bridge();
+
+    // Old entries are gone
+    probe_all_banks(1'b1);
+    pool.clear();
+    load_pool(1);
+    probe_all_banks(1'b1);
+    check_counters("core_reset after resets in a counter read and the table clear");
   endtask
 
   task automatic test_fab_reset();
@@ -1775,6 +1849,7 @@ module soria_fh_tb;
     fab_reset_release(FAB_RESET_CYCLES);
     transfers.delete();
     transfers.push_back(read_transfer(LANE_BASE + 32'h10));
+    transfers[0].max_waits = COUNTER_WAITS_SETTLE;
     transfers.push_back(write_transfer(TW_DATA2, 32'h0000_5A5A));
     transfers.push_back(read_transfer(TW_DATA2));
     ahb_run(transfers, 1'b1);
@@ -1804,8 +1879,122 @@ module soria_fh_tb;
     if (transfers[0].error || transfers[0].rdata[1] !== 1'b1) begin
       fail("fab_reset: STATUS right after a fab reset alone does not show the core ready");
     end
+
+    // Commits and counter reads in the settling time after a fab reset
+    for (int round = 0; round < 6; round++) begin
+      settling_round(round);
+    end
     probe_all_banks(1'b1);
     check_counters("fab_reset");
+  endtask
+
+  // Round 0 to 2 commit inside the settling time and round 3 after it, round 4
+  // reads a counter inside it, and in round 5 a second fab reset cancels the
+  // commit held pending.
+  task automatic settling_round(int round);
+    pool_entry_t     item;
+    entry_t          entry;
+    ahb_transfers_t  transfers;
+    logic [31:0]     address;
+    string           where;
+    int              offset;
+    int              epoch;
+    longint unsigned first_high;
+    longint unsigned request_edge;
+    logic [31:0]     writes;
+    bit              landed;
+
+    offset = (round == 2) ? 5 : (round == 3) ? 9 : 0;
+    where = $sformatf("fab_reset: settling round %0d, access %0d cycles after release", round, offset);
+    item = pool.place(2 + round);
+    entry = series_entry(item.series, next_number());
+    address = soria_stimulus::address_word(item.series.bank, item.series.set, item.way);
+    wait_bridge();
+    transfers = soria_stimulus::staging_transfers(item.series.bank, item.series.set, item.way, entry);
+    ahb_run(transfers);
+    soria_response::expect_answers(transfers, 0, 4, 1'b0, where);
+    fab_reset_assert();
+    fab_reset_release(FAB_RESET_CYCLES);
+    first_high = fab_edge + 1;
+    fab_cycles(offset);
+    writes = scoreboard.model.counters.writes[item.series.bank];
+    epoch = scoreboard.core_reset_epoch;
+    transfers.delete();
+    if (round != 4) begin
+      scoreboard.commit_begin(item.series.bank, item.series.set, item.way, entry);
+      transfers.push_back(write_transfer(TW_COMMIT, $urandom));
+    end
+    case (round)
+      1: begin
+        transfers.push_back(read_transfer(BANK_BASE + 32'(16 * item.series.bank + 8)));
+        transfers.push_back(read_transfer(STATUS));
+      end
+      4: begin
+        transfers.push_back(read_transfer(BANK_BASE + 32'(16 * item.series.bank + 8)));
+        transfers[0].max_waits = COUNTER_WAITS_SETTLE;
+      end
+      5: begin
+        transfers.push_back(read_transfer(STATUS));
+      end
+      default: begin
+        transfers.push_back(read_transfer(STATUS));
+        transfers.push_back(write_transfer(TW_DATA0, ~soria_stimulus::entry_word(entry, 0)));
+        transfers.push_back(write_transfer(TW_COMMIT, $urandom));
+      end
+    endcase
+    ahb_run(transfers, 1'b1);
+    soria_response::expect_answers(transfers, 0, 0, 1'b0, where);
+    case (round)
+      1: begin
+        $display("%s: counter read behind the held commit took %0d wait states", where, transfers[1].waits);
+        soria_response::expect_value(transfers[1], writes + 1, where);
+        soria_response::expect_value(transfers[2], 32'h2, where);
+      end
+      4: begin
+        $display("%s: counter read took %0d wait states", where, transfers[0].waits);
+        soria_response::expect_value(transfers[0], writes, where);
+      end
+      default: begin
+        soria_response::expect_value(transfers[1], 32'h3, where);
+        if (round != 5) begin
+          soria_response::expect_answers(transfers, 2, 3, 1'b1, where);
+        end
+      end
+    endcase
+
+    // A second reset before the settling time ends
+    if (round == 5) begin
+      fab_reset_assert();
+      fab_reset_release(FAB_RESET_CYCLES);
+      wait_bridge();
+      resolve_commit(item.series, 1'b0, item.series, 0, landed);
+      return;
+    end
+
+    // A held commit takes its time from the end of the settling time
+    if (round != 4) begin
+      wait_bridge();
+      if (round != 1) begin
+        request_edge = first_high + longint'(SETTLING_EDGES) - 1;
+        if (transfers[0].address_edge > request_edge) begin
+          request_edge = transfers[0].address_edge;
+        end
+        $display("%s: busy read 0 at fab edge %0d after release, limit %0d", where, status_clear_edge - first_high + 1,
+                 request_edge + longint'(COMMIT_CLEAR_EDGES) - first_high + 1);
+        if (status_clear_edge > request_edge + longint'(COMMIT_CLEAR_EDGES)) begin
+          fail($sformatf("%s: busy read 1 up to fab edge %0d after release, limit %0d", where,
+                         status_clear_edge - first_high + 1, request_edge + longint'(COMMIT_CLEAR_EDGES) - first_high + 1));
+        end
+      end
+      if (epoch == scoreboard.core_reset_epoch) begin
+        scoreboard.commit_finish();
+      end
+    end
+    transfers = soria_stimulus::staging_reads();
+    ahb_run(transfers);
+    soria_response::expect_staging(transfers, 0, entry, address, where);
+    void'(send(round % 4, lookup_record(item.series), 0, 1'b1));
+    drain();
   endtask
 
   task automatic test_reset_random();
@@ -1962,6 +2151,7 @@ module soria_fh_tb;
       fab_reset_release(FAB_RESET_CYCLES);
       transfers.delete();
       transfers.push_back(read_transfer(BANK_BASE + 32'h08));
+      transfers[0].max_waits = COUNTER_WAITS_SETTLE;
       ahb_run(transfers, 1'b1);
       if (transfers[0].error || transfers[0].rdata !== scoreboard.model.counters.writes[0]) begin
         fail($sformatf("bridge_reset: first counter read after a fab reset returned %0d (%s), expected %0d",

@@ -9,15 +9,17 @@ package soria_tb_pkg;
   // Interface figures
   localparam int LATENCY            = 10;
   localparam int CORE_RESET_CYCLES  = 8;
-  localparam int FAB_RESET_CYCLES   = 4;
+  localparam int FAB_RESET_CYCLES   = 8;
   localparam int READY_LOW_EDGES    = 4;
   localparam int EVENT_LOW_EDGES    = 5;
-  localparam int CLEAR_CYCLES       = 256;
-  localparam int READY_RISE_LIMIT   = 270;
-  localparam int COMMIT_LIMIT_FAB   = 20;
+  localparam int READY_RISE_FIRST   = 262;
+  localparam int READY_RISE_LAST    = 263;
+  localparam int COMMIT_CLEAR_EDGES = 13;
+  localparam int SETTLING_EDGES     = 8;
   localparam int FLAG_FALL_FAB      = 3;
-  localparam int COUNTER_WAITS      = 16;
-  localparam int COUNTER_WAITS_BUSY = 36;
+  localparam int COUNTER_WAITS      = 12;
+  localparam int COUNTER_WAITS_BUSY = 30;
+  localparam int COUNTER_WAITS_SETTLE = 18;
 
   // Register map
   localparam logic [31:0] TW_DATA0  = 32'h000;
@@ -323,6 +325,45 @@ package soria_tb_pkg;
       return transfers;
     endfunction
 
+    static function ahb_transfers_t staging_reads();
+      ahb_transfers_t transfers;
+      for (int i = 0; i < 4; i++) begin
+        transfers.push_back(read_transfer(TW_DATA0 + 32'(4 * i)));
+      end
+      transfers.push_back(read_transfer(TW_ADDR));
+      return transfers;
+    endfunction
+
+    // Writes right behind a commit, to read-only and unmapped offsets in rounds 0 and 1
+    static function ahb_transfers_t busy_writes(int round, entry_t entry, logic [31:0] address);
+      ahb_transfers_t transfers;
+      case (round)
+        0: begin
+          transfers.push_back(write_transfer(STATUS, 32'hFFFF_FFFF));
+          transfers.push_back(write_transfer(LANE_BASE, 32'hFFFF_FFFF));
+          transfers.push_back(write_transfer(32'h01C, 32'hFFFF_FFFF));
+        end
+        1: begin
+          transfers.push_back(write_transfer(BANK_BASE + 32'h40, 32'h8000_0001));
+          transfers.push_back(write_transfer(BANK_BASE + 32'h4C, 32'hFFFF_FFFF));
+          transfers.push_back(write_transfer(32'hFFC, 32'hFFFF_FFFF));
+        end
+        2: begin
+          transfers.push_back(write_transfer(TW_DATA0, ~entry_word(entry, 0)));
+          transfers.push_back(write_transfer(TW_ADDR, ~address));
+        end
+        3: begin
+          transfers.push_back(write_transfer(TW_DATA1, ~entry_word(entry, 1)));
+          transfers.push_back(write_transfer(TW_COMMIT, $urandom));
+        end
+        default: begin
+          transfers.push_back(write_transfer(TW_DATA2, ~entry_word(entry, 2)));
+          transfers.push_back(write_transfer(TW_DATA3, ~entry_word(entry, 3)));
+        end
+      endcase
+      return transfers;
+    endfunction
+
     // Every counter
     static function ahb_transfers_t counter_transfers();
       ahb_transfers_t transfers;
@@ -339,6 +380,49 @@ package soria_tb_pkg;
         end
       end
       return transfers;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Register responses
+  // ---------------------------------------------------------------------------
+
+  class soria_response;
+    static function string answer(ahb_transfer_t op);
+      if (!op.done) begin
+        return "nothing";
+      end
+      return op.error ? "ERROR" : "OKAY";
+    endfunction
+
+    static function string access(ahb_transfer_t op);
+      return $sformatf("%s %03h", op.write ? string'("write to") : string'("read of"), op.address[11:0]);
+    endfunction
+
+    // Transfers first to last end with the expected answer
+    static function void expect_answers(ahb_transfers_t transfers, int first, int last, bit error, string where);
+      for (int i = first; i <= last; i++) begin
+        if (!transfers[i].done || transfers[i].error != error) begin
+          soria_verdict::fail($sformatf("%s: %s answered %s, expected %s", where, access(transfers[i]),
+                                        answer(transfers[i]), error ? string'("ERROR") : string'("OKAY")));
+        end
+      end
+    endfunction
+
+    static function void expect_value(ahb_transfer_t op, logic [31:0] expected, string where);
+      if (!op.done || op.error || op.rdata !== expected) begin
+        soria_verdict::fail($sformatf("%s: %s gave %08h (%s), expected %08h", where, access(op), op.rdata,
+                                      answer(op), expected));
+      end
+    endfunction
+
+    // Reads of TW_DATA0 to TW_DATA3 and TW_ADDR from first on
+    static function void expect_staging(ahb_transfers_t transfers, int first, entry_t entry, logic [31:0] address,
+                                        string where);
+      for (int i = 0; i < 4; i++) begin
+        expect_value(transfers[first + i], soria_stimulus::entry_word(entry, i), where);
+      end
+      expect_value(transfers[first + 4], address, where);
     endfunction
   endclass
 
