@@ -15,6 +15,7 @@ module soria_fh_tb;
   localparam int  POLL_LIMIT        = 200;
   localparam int  DRAIN_LIMIT       = 4000;
   localparam int  LONG_RESET_CYCLES = 300;
+  localparam int  COVER_COMMITS     = 64;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -150,9 +151,10 @@ module soria_fh_tb;
   // Bench state
   // ---------------------------------------------------------------------------
 
-  soria_scoreboard scoreboard;
-  soria_pool       pool;
-  int              stall_rule [4];
+  soria_scoreboard  scoreboard;
+  soria_pool        pool;
+  soria_queue_cover queue_cover;
+  int               stall_rule [4];
 
   // Reset windows
   bit              judging = 1'b0;
@@ -264,6 +266,8 @@ module soria_fh_tb;
         end
       end
     end
+    queue_cover.step(judging && !event_low_window && ev_valid[queue_cover.bank] === 1'b1,
+                     int'(ev_data[queue_cover.bank][4:3]), scoreboard.matched_position[queue_cover.bank]);
 
     // Ready during reset
     if (ready_low_window) begin
@@ -1523,7 +1527,64 @@ module soria_fh_tb;
       void'(send(i % 4, lookup_record(fresh)));
     end
     drain();
+    commits_under_saturation(0);
     check_counters("burst_write");
+  endtask
+
+  // Table writes against full lane queues
+  // Every record differs in price, size and participant from its lane's neighbours,
+  // so a queue entry overwritten while it waits shows in its event.
+  task automatic commits_under_saturation(int bank);
+    series_key_t target;
+    int          way;
+    int unsigned serial [4];
+    int          commits;
+    bit          done;
+
+    do begin
+      target = new_series(bank);
+    end while (pool.occupancy[target.bank][target.set] >= 4);
+    way = pool.occupancy[target.bank][target.set];
+    pool.occupancy[target.bank][target.set]++;
+    for (int l = 0; l < 4; l++) begin
+      serial[l] = 0;
+    end
+    commits = 0;
+    done = 1'b0;
+    queue_cover.start(bank);
+    fork
+      begin
+        while (!done) begin
+          for (int l = 0; l < 4; l++) begin
+            while (lane_queue[l].size() < 8) begin
+              void'(send(l, soria_stimulus::distinct_record(pool.pick(bank), 4 * serial[l] + l)));
+              serial[l]++;
+            end
+          end
+          @(negedge core_clk);
+        end
+      end
+      begin
+        core_cycles(40);
+        while (!queue_cover.complete() && commits < COVER_COMMITS) begin
+          core_cycles($urandom_range(0, 15));
+          table_commit(bank, target.set, way, series_entry(target, next_number(), 1'(commits % 2)));
+          commits++;
+        end
+        core_cycles(8);
+        done = 1'b1;
+      end
+    join
+    drain();
+    queue_cover.stop();
+    $display("burst_write: %0d commits to bank %0d under saturation passed over all four lane heads %0d times; by position mod 4:%s",
+             commits, bank, queue_cover.passes, queue_cover.summary());
+    if (!queue_cover.complete()) begin
+      fail($sformatf("burst_write: %0d commits under saturation of bank %0d left a lane queue position never passed over:%s",
+                     commits, bank, queue_cover.summary()));
+    end
+    void'(send(1, lookup_record(target), 0, 1'b1));
+    drain();
   endtask
 
   // Counter read in traffic: a value of the model's count within the read, allowing 8 edges of counting delay
@@ -2302,6 +2363,7 @@ module soria_fh_tb;
     end
     scoreboard = new();
     pool = new();
+    queue_cover = new();
     for (int l = 0; l < 4; l++) begin
       rx_valid[l] = 1'b0;
       rx_data[l] = '0;

@@ -9,8 +9,9 @@ module soria_fh_xcheck_tb;
   import soria_model_pkg::*;
 
   localparam int CORE_RESET_CYCLES = 8;
-  localparam int FAB_RESET_CYCLES  = 4;
-  localparam int READY_RISE_LIMIT  = 270;
+  localparam int FAB_RESET_CYCLES  = 8;
+  localparam int READY_RISE_FIRST  = 262;
+  localparam int READY_RISE_LIMIT  = 263;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -103,12 +104,14 @@ module soria_fh_xcheck_tb;
   // Checks
   int errors = 0;
   int core_low = 0;
+  int core_high = 0;
   int fab_low = 0;
   bit core_judged = 1'b0;
   bit fab_judged = 1'b0;
 
   always @(posedge core_clk) begin
     core_low <= core_rst_n ? 0 : core_low + 1;
+    core_high <= core_rst_n ? core_high + 1 : 0;
   end
 
   always @(posedge fab_clk) begin
@@ -203,17 +206,22 @@ module soria_fh_xcheck_tb;
       end
     join
 
-    // Table clear
-    waited = 0;
-    while (rx_ready[0] !== 1'b1 && waited < READY_RISE_LIMIT + 20) begin
+    // Table clear, counted in edges after core_rst_n rose
+    @(negedge core_clk);
+    while (rx_ready[0] !== 1'b1 && core_high <= READY_RISE_LIMIT) begin
       @(negedge core_clk);
-      waited++;
     end
     for (int l = 0; l < 4; l++) begin
       if (rx_ready[l] !== 1'b1) begin
         errors++;
-        $error("rx%0d_ready is %b %0d cycles after reset", l, rx_ready[l], waited);
+        $error("rx%0d_ready is %b after edge %0d after core_rst_n rose", l, rx_ready[l], core_high);
       end
+    end
+    $display("rxN_ready rose after edge %0d after core_rst_n rose", core_high);
+    if (core_high < READY_RISE_FIRST || core_high > READY_RISE_LIMIT) begin
+      errors++;
+      $error("rxN_ready rose after edge %0d after core_rst_n rose, expected edge %0d or %0d", core_high,
+             READY_RISE_FIRST, READY_RISE_LIMIT);
     end
     repeat (4) @(negedge fab_clk);
     ahb(1'b0, 32'h018, 32'h0, rdata, error);

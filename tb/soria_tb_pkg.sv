@@ -35,6 +35,7 @@ package soria_tb_pkg;
   // Bench limits
   localparam int MAX_ERRORS      = 20;
   localparam int MAX_ALTERNATIVES = 16;
+  localparam int SATURATED_RUN   = 8;
 
   // Worked example
   localparam record_t EXAMPLE_RECORD = 160'h401a9a82c90101a181002bf210000003e8000050;
@@ -125,6 +126,7 @@ package soria_tb_pkg;
     longint unsigned accept_edge;
     bit              probe;
     bit              optional;
+    int              position;
     int              alternatives;
     bit              alternative_hit        [MAX_ALTERNATIVES];
     event_t          alternative_event      [MAX_ALTERNATIVES];
@@ -261,6 +263,24 @@ package soria_tb_pkg;
 
     static function entry_t series_entry(series_key_t series, logic [17:0] number, logic valid = 1'b1);
       return make_entry(series.key, number, valid);
+    endfunction
+
+    // Record fields from a serial
+    static function record_t distinct_record(series_key_t series, int unsigned serial);
+      record_fields_t fields;
+      fields.category = 4'($urandom_range(1, 4));
+      fields.message_type = 4'($urandom);
+      fields.participant = 5'(serial / 4);
+      fields.root = series.root;
+      fields.expiry = series.expiry;
+      fields.put_call = series.put_call;
+      fields.strike_code = series.strike_code;
+      fields.strike = series.strike;
+      fields.price_code = 3'(serial % 7);
+      fields.price = 32'(serial) * 32'd2654435761;
+      fields.size = 24'(serial) ^ 24'h5A_5A5A;
+      fields.reserved = 3'($urandom);
+      return encode_record(fields);
     endfunction
 
     static function logic [17:0] next_number();
@@ -475,6 +495,109 @@ package soria_tb_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
+  // Table writes granted ahead of full lane queues
+  // ---------------------------------------------------------------------------
+
+  // Under four-lane saturation each lane queue is full when its head is due, so
+  // a table write that takes the grant cycle leaves the heads waiting in full queues.
+  class soria_queue_cover;
+    int bank;
+    bit active;
+    int run;
+    int after;
+    int remaining;
+    bit waiting [4];
+    int covered [4][4];
+    int passes;
+
+    function new(int watched = 0);
+      bank = watched;
+      active = 1'b0;
+      clear();
+    endfunction
+
+    function void clear();
+      run = 0;
+      after = 0;
+      remaining = 0;
+      passes = 0;
+      for (int l = 0; l < 4; l++) begin
+        waiting[l] = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          covered[l][p] = 0;
+        end
+      end
+    endfunction
+
+    function void start(int watched);
+      bank = watched;
+      clear();
+      active = 1'b1;
+    endfunction
+
+    function void stop();
+      active = 1'b0;
+    endfunction
+
+    // One core cycle of the watched event lane
+    function void step(bit valid, int lane, int position);
+      if (!active) begin
+        return;
+      end
+      if (!valid) begin
+        if (run >= SATURATED_RUN) begin
+          after = 0;
+          remaining = 4;
+          for (int l = 0; l < 4; l++) begin
+            waiting[l] = 1'b1;
+          end
+        end
+        run = 0;
+        return;
+      end
+      run++;
+      after++;
+      if (after > 4) begin
+        remaining = 0;
+        for (int l = 0; l < 4; l++) begin
+          waiting[l] = 1'b0;
+        end
+      end
+      if (waiting[lane] && position >= 0) begin
+        covered[lane][position % 4]++;
+        waiting[lane] = 1'b0;
+        remaining--;
+        if (remaining == 0) begin
+          passes++;
+        end
+      end
+    endfunction
+
+    function bit complete();
+      for (int l = 0; l < 4; l++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (covered[l][p] == 0) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function string summary();
+      string text;
+      text = "";
+      for (int l = 0; l < 4; l++) begin
+        text = {text, $sformatf(" lane %0d:", l)};
+        for (int p = 0; p < 4; p++) begin
+          text = {text, $sformatf(" %0d", covered[l][p])};
+        end
+      end
+      return text;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Scoreboard
   // ---------------------------------------------------------------------------
 
@@ -507,6 +630,10 @@ package soria_tb_pkg;
     longint unsigned resolved_edge [int];
     longint unsigned accept_edge_of [int];
 
+    // Lookups taken per bank and lane since the core came out of reset
+    int              taken [8][4];
+    int              matched_position [8];
+
     // Isolated lookups and event counts
     int              probe_min [8];
     int              probe_max [8];
@@ -521,6 +648,10 @@ package soria_tb_pkg;
         bank_floor[b] = 0;
         events_seen[b] = 0;
         last_event_edge[b] = 0;
+        matched_position[b] = -1;
+        for (int l = 0; l < 4; l++) begin
+          taken[b][l] = 0;
+        end
       end
       reset_probes();
       pending_valid = 1'b0;
@@ -595,6 +726,7 @@ package soria_tb_pkg;
       entry.accept_edge = accept_edge;
       entry.probe = probe;
       entry.optional = core_discard;
+      entry.position = taken[classified.bank][lane]++;
       entry.alternatives = 0;
       outcome = model.resolve(classified, record, lane, model.table_now);
       entry = with_alternative(entry, outcome.kind == OUTCOME_HIT, outcome.event_word, bank_generation[classified.bank]);
@@ -636,6 +768,7 @@ package soria_tb_pkg;
       expect_t head;
       lane = int'(event_word[4:3]);
       events_seen[bank]++;
+      matched_position[bank] = -1;
       last_event_edge[bank] = launch_edge;
       forever begin
         if (expect_queue[bank][lane].size() == 0) begin
@@ -657,6 +790,7 @@ package soria_tb_pkg;
           resolved_any[head.tag] = 1'b1;
           resolved_hit[head.tag] = 1'b1;
           resolved_edge[head.tag] = launch_edge;
+          matched_position[bank] = head.position;
           latency = int'(launch_edge - head.accept_edge);
           if (!head.optional) begin
             model.counters.hits[bank]++;
@@ -754,6 +888,11 @@ package soria_tb_pkg;
         end
       end
       core_discard = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        for (int l = 0; l < 4; l++) begin
+          taken[b][l] = 0;
+        end
+      end
     endfunction
 
     function int outstanding();
