@@ -24,6 +24,13 @@ sdc  = ["constraints/soria_bank.shift.sdc"]
 name  = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
+# Power
+# The bank is fed at its M6 supply pins, where the top's M7 straps land, as
+# the default takes it. Each SRAM must count 3.5 mW at full load. Its Liberty
+# view charges 1.345 pJ on each clock edge whatever the access, which with its
+# leakage gives 3.50 mW per SRAM at 0.8 ns in the workload run, so no macro
+# power is added.
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -32,6 +39,11 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
 # Structure
+[[allow]]
+what   = "constant_output"
+names  = ["ev_data[0]", "ev_data[1]"]
+reason = "the event's two reserved bits are zero by the interface specification"
+
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
