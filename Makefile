@@ -25,8 +25,8 @@ CI_DIR  := $(BUILD)/ci
 
 ci:
 	scripts/run_checks.sh $(CI_DIR) \
-	  function-bank  "$(SIGNOFF) run signoff/soria_bank.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-bank -j 8" \
-	  function-top   "$(SIGNOFF) run signoff/soria_fh.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top -j 8" \
+	  function-bank  "$(SIGNOFF) run signoff/soria_bank.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-bank -j 8" \
+	  function-top   "$(SIGNOFF) run signoff/soria_fh.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top -j 8" \
 	  place-bank     "$(MAKE) place-bank check-place-bank" \
 	  equiv-bank     "$(MAKE) equiv-bank-place" \
 	  early-bank     "$(SIGNOFF) run signoff/soria_bank.toml --early $(BUILD)/soria_bank/5_place.def --out $(CI_DIR)/early-bank -j 8" \
@@ -48,9 +48,77 @@ include tools/tools.mk
 CHECK_BANK_DEF ?= $(BUILD)/$(BANK)/5_place.def
 CHECK_TOP_DEF  ?= $(BUILD)/$(TOP)/5_place.def
 
-check-floorplan: $(BUILD)/$(BANK)/5_place.odb $(BUILD)/$(TOP)/5_place.odb $(BUILD)/$(BANK)/soria_bank.lef scripts/check_floorplan.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) BANK_DEF=$(CHECK_BANK_DEF) TOP_DEF=$(CHECK_TOP_DEF) BANK_LEF=$(BUILD)/$(BANK)/soria_bank.lef \
+check-floorplan: $(BUILD)/$(BANK)/5_place.odb $(BUILD)/$(TOP)/5_place.odb $(BANK_LEF) scripts/check_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_DEF=$(CHECK_BANK_DEF) TOP_DEF=$(CHECK_TOP_DEF) BANK_LEF=$(BANK_LEF) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl >$(BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO ODB' $(BUILD)/check_floorplan.log; exit $$status
 
 include tools/scan_sim.mk
+
+# Flat timing of both levels
+# One session for each mode and corner, side by side, each with the top's and
+# the banks' final netlists and parasitics. Each also holds the clock skew
+# between the boundary registers of the two levels to its limit.
+.PHONY: flat-timing
+
+TIMER         ?= sta
+FLAT_DIR      ?= $(BUILD)/flat_timing
+FLAT_SDC_DIR  ?= constraints
+FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+FLAT_THREADS  ?= 2
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%/summary.line)
+	@$(MAKE) --no-print-directory -k -j 4 $(FLAT_SESSIONS:%=flat-timing-%); status=$$?; \
+	  for session in $(FLAT_SESSIONS); do \
+	    cat $(FLAT_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(FLAT_DIR)/$$session/flat.log"; \
+	  done >$(FLAT_DIR)/summary.txt; \
+	  cat $(FLAT_DIR)/summary.txt; exit $$status
+
+flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
+	@mkdir -p $(FLAT_DIR)/$*
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR)/$* \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP).$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BANK_NETLIST=$(BUILD)/$(BANK)/6_final.v BANK_SPEF=$(BUILD)/$(BANK)/6_final.spef \
+	  TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v TOP_SPEF=$(BUILD)/$(TOP)/6_final.spef \
+	  $(TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$*/flat.log 2>&1 \
+	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(FLAT_DIR)/$*/flat.log | head -20; exit 1; }
+
+# Targets that sign-off does not measure, on the final layouts
+.PHONY: check-targets
+
+TARGETS_BANK_DEF ?= $(BUILD)/$(BANK)/6_final.def
+TARGETS_TOP_DEF  ?= $(BUILD)/$(TOP)/6_final.def
+TARGETS_REPORT   ?= $(BUILD)/$(BANK)/reports/floorplan.rpt
+TARGETS_SDCS     ?= $(wildcard constraints/*.sdc)
+TARGETS_DIR      ?= $(BUILD)/check_targets
+
+check-targets: scripts/check_targets.tcl
+	@mkdir -p $(TARGETS_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) BANK_DEF=$(TARGETS_BANK_DEF) TOP_DEF=$(TARGETS_TOP_DEF) BANK_LEF=$(BANK_LEF) \
+	  BANK_FLOORPLAN_REPORT=$(TARGETS_REPORT) TARGET_SDCS="$(TARGETS_SDCS)" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl >$(TARGETS_DIR)/check_targets.log 2>&1; \
+	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^SKIP' -e '^check-targets' -e 'Error' $(TARGETS_DIR)/check_targets.log; exit $$status
+
+# Sign-off
+# Both levels from the RTL to GDS and views, the sign-off command on the bank
+# and then on the top (which needs the bank's passing run), and the project's
+# own checks on the final layouts. Every step runs, and the summary counts
+# the failures.
+.PHONY: signoff layout
+
+SIGNOFF_DIR := $(BUILD)/signoff-all
+
+layout: finish-bank views-bank finish-top
+
+signoff: layout
+	scripts/run_checks.sh $(SIGNOFF_DIR) \
+	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8" \
+	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8" \
+	  flat-timing    "$(MAKE) flat-timing" \
+	  check-targets  "$(MAKE) check-targets" \
+	  floorplan      "$(MAKE) check-floorplan" \
+	  scan-bank      "$(MAKE) scan-sim-bank" \
+	  scan-top       "$(MAKE) scan-sim-top" \
+	  xcheck         "$(MAKE) xcheck"
