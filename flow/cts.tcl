@@ -37,6 +37,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hardened blocks' clock pins
+# The tree builder reaches a block's clock pin early by the insertion delay
+# that the block's timing view gives, which is the latency of its latest
+# register. A latency set on the pin has the pin clocked that much later, so
+# that the block's port registers, not its latest one, meet the clock of the
+# registers outside it.
+if {[info exists block_clock_pins]} {
+  set_clock_latency $block_clock_lag [get_pins $block_clock_pins]
+}
+
 # Register tree, with its skew bounded by the router's hook
 source tools/hooks/clock_tree.tcl
 

@@ -10,9 +10,14 @@ BUILD        ?= build
 BANK_DIR := $(BUILD)/soria_bank
 TOP_DIR  := $(BUILD)/soria_fh
 
-# Bank views for the top
-BANK_LEF := $(BANK_DIR)/soria_bank.lef
-BANK_LIB := $(BANK_DIR)/soria_bank_slow.lib
+# Bank views for the top, written from the routed bank
+BANK_VIEWS := $(BANK_DIR)/views
+BANK_LEF   := $(BANK_VIEWS)/soria_bank.lef
+BANK_LIB   := $(BANK_VIEWS)/soria_bank_slow.lib
+
+# Bank abstract and slow view from the placed bank, for early trials
+BANK_ABSTRACT_LEF := $(BANK_DIR)/soria_bank.lef
+BANK_ABSTRACT_LIB := $(BANK_DIR)/soria_bank_slow.lib
 
 flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
 
@@ -42,8 +47,17 @@ $(eval $(call layout_stage,soria_fh,3_pdn,flow/soria_fh/pdn.tcl,$(TOP_DIR)/2_flo
 $(eval $(call layout_stage,soria_fh,4_scan,flow/scan.tcl,$(TOP_DIR)/3_pdn.odb,$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,5_place,flow/place.tcl,$(TOP_DIR)/4_scan.odb flow/stitch.tcl,$(BANK_LEF) $(BANK_LIB)))
 
+# The top's later stages also load the bank's fast view, found beside the slow one
+BANK_FAST_LIB := $(BANK_VIEWS)/soria_bank_fast.lib
+
+$(eval $(call layout_stage,soria_fh,6_cts,flow/cts.tcl,$(TOP_DIR)/5_place.odb flow/corners.tcl tools/hooks/clock_tree.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(eval $(call layout_stage,soria_fh,7_route,flow/route.tcl,$(TOP_DIR)/6_cts.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(eval $(call layout_stage,soria_fh,8_finish,flow/finish.tcl,$(TOP_DIR)/7_route.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(TOP_DIR)/6_final.def: $(TOP_DIR)/8_finish.odb ;
+$(TOP_DIR)/6_final.gds: $(BANK_DIR)/6_final.gds $(BANK_LEF)
+
 # Bank abstract and slow timing view from the placed bank
-$(BANK_LEF) $(BANK_LIB) &: $(BANK_DIR)/5_place.odb flow/abstract.tcl flow/common.tcl constraints/soria_bank.func.sdc
+$(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB) &: $(BANK_DIR)/5_place.odb flow/abstract.tcl flow/common.tcl constraints/soria_bank.func.sdc
 	LEVEL=soria_bank LEVEL_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_bank.func.sdc SORIA_SDC_VIEWS=1 \
 	  $(PNR) -no_init -no_splash -threads 4 -exit flow/abstract.tcl >$(BANK_DIR)/logs/abstract.log 2>&1 \
 	  || { tail -40 $(BANK_DIR)/logs/abstract.log; exit 1; }
@@ -64,21 +78,19 @@ KIT_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/stream.py
 	$(KLAYOUT) -zz -r flow/stream.py \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd top=$* -rd out_file=$@ \
-	  -rd lefs="$(KIT_LEFS) $(if $(filter soria_fh,$*),$(BANK_VIEWS)/soria_bank.lef)" \
+	  -rd lefs="$(KIT_LEFS) $(if $(filter soria_fh,$*),$(BANK_LEF))" \
 	  -rd gds="$(KIT_GDS) $(if $(filter soria_fh,$*),$(BANK_DIR)/6_final.gds)" \
 	  -rd allow_empty='fakeram_.*' >$(BUILD)/$*/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/6_gds.log; exit 1; }
 
 $(BUILD)/%/reports/final.png: $(BUILD)/%/6_final.def flow/image.tcl
 	LEVEL=$* LEVEL_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_STAGE=6_final \
-	  BLOCK_LEFS="$(if $(filter soria_fh,$*),$(BANK_VIEWS)/soria_bank.lef)" \
+	  BLOCK_LEFS="$(if $(filter soria_fh,$*),$(BANK_LEF))" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(BUILD)/$*/logs/final_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/final_image.log; exit 1; }
 
 # Bank views for the top, one corner a session, from constraints without the
 # port drivers
-BANK_VIEWS := $(BANK_DIR)/views
-
 define bank_view
 $(BANK_VIEWS)/soria_bank_$(2).lib $(3) &: $(BANK_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl constraints/soria_bank.func.sdc
 	@mkdir -p $(BANK_VIEWS)
@@ -87,19 +99,20 @@ $(BANK_VIEWS)/soria_bank_$(2).lib $(3) &: $(BANK_DIR)/8_finish.odb flow/views.tc
 	  || { tail -40 $(BANK_DIR)/logs/views_$(2).log; exit 1; }
 endef
 
-$(eval $(call bank_view,SS,slow,$(BANK_VIEWS)/soria_bank.lef))
+$(eval $(call bank_view,SS,slow,$(BANK_LEF)))
 $(eval $(call bank_view,TT,typical,))
 $(eval $(call bank_view,FF,fast,))
 
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
 .PHONY: cts-bank route-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
+.PHONY: cts-top route-top finish-top
 
 floorplan-bank: $(BANK_DIR)/2_floorplan.odb
 pdn-bank:       $(BANK_DIR)/3_pdn.odb
 scan-bank:      $(BANK_DIR)/4_scan.odb
 place-bank:     $(BANK_DIR)/5_place.odb $(BANK_DIR)/reports/place.png
-abstract-bank:  $(BANK_LEF) $(BANK_LIB)
+abstract-bank:  $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB)
 cts-bank:       $(BANK_DIR)/6_cts.odb
 route-bank:     $(BANK_DIR)/7_route.odb
 finish-bank:    $(BANK_DIR)/6_final.gds $(BANK_DIR)/reports/final.png
@@ -109,6 +122,9 @@ floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 pdn-top:        $(TOP_DIR)/3_pdn.odb
 scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
+cts-top:        $(TOP_DIR)/6_cts.odb
+route-top:      $(TOP_DIR)/7_route.odb
+finish-top:     $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/final.png
 
 place: place-bank place-top
 

@@ -26,6 +26,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+
+# Slack given back for power
+# Repair takes SLVT cells wherever they gain time, which on a level of long
+# wires carries the SLVT share past its limit. The cells of paths with slack
+# to spare then go back to smaller sizes and slower flavours.
+if {[info exists recover_power] && $recover_power} {
+  repair_timing -recover_power 100
+}
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose -report_file_name $reports/route_legality.rpt

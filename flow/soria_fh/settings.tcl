@@ -6,6 +6,18 @@
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
+# Bank clock pins
+# The tree builder reaches a bank's clock pin early by the insertion delay in
+# the bank's view, which is the latency of its latest register (248 ps at SS).
+# The bank's port registers are clocked about 220 ps after the pin, so the pin
+# is clocked 30 ps later than the view alone would ask, which brings them
+# level with the top's boundary registers.
+set block_clock_pins {u_bank*/core_clk}
+set block_clock_lag  30
+
+# Slack given back for power on global routes
+set recover_power 1
+
 # Chains as {clock scan_in scan_out}; the banks own scan_in[31:0]
 set scan_chains {
   {core_clk scan_in[32] scan_out[32]}
