@@ -5,4 +5,7 @@
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
 # it. The bound keeps the registers at the ports within reach of the mean
 # arrival that the port budgets count from.
-clock_tree_synthesis -max_skew 20
+#
+# A latency that the flow sets on a clock pin is built into the tree as skew
+# and then taken off the pin, so that the pin is timed on its real clock.
+clock_tree_synthesis -max_skew 20 -latency_as_skew
