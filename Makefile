@@ -110,7 +110,7 @@ check-targets: scripts/check_targets.tcl
 
 SIGNOFF_DIR := $(BUILD)/signoff-all
 
-layout: finish-bank views-bank finish-top
+layout: finish-bank views-bank finish-top views-top
 
 signoff: layout
 	scripts/run_checks.sh $(SIGNOFF_DIR) \

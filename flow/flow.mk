@@ -103,10 +103,26 @@ $(eval $(call bank_view,SS,slow,$(BANK_LEF)))
 $(eval $(call bank_view,TT,typical,))
 $(eval $(call bank_view,FF,fast,))
 
+# Top views for chip integration, written alike with the banks' views loaded
+TOP_VIEWS := $(TOP_DIR)/views
+
+define top_view
+$(TOP_VIEWS)/soria_fh_$(2).lib $(3) &: $(TOP_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl constraints/soria_fh.func.sdc $(BANK_LEF) $(BANK_LIB)
+	@mkdir -p $(TOP_VIEWS)
+	LEVEL=soria_fh LEVEL_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_fh.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) \
+	  BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/views.tcl >$(TOP_DIR)/logs/views_$(2).log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/views_$(2).log; exit 1; }
+endef
+
+$(eval $(call top_view,SS,slow,$(TOP_VIEWS)/soria_fh.lef))
+$(eval $(call top_view,TT,typical,))
+$(eval $(call top_view,FF,fast,))
+
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
 .PHONY: cts-bank route-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top finish-top views-top
 
 floorplan-bank: $(BANK_DIR)/2_floorplan.odb
 pdn-bank:       $(BANK_DIR)/3_pdn.odb
@@ -125,6 +141,7 @@ place-top:      $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
 cts-top:        $(TOP_DIR)/6_cts.odb
 route-top:      $(TOP_DIR)/7_route.odb
 finish-top:     $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/final.png
+views-top:      $(TOP_VIEWS)/soria_fh.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/soria_fh_$(corner).lib)
 
 place: place-bank place-top
 

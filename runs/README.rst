@@ -26,6 +26,9 @@ C1     1985771     top    scan shift      n/a     n/a       n/a    n/a       n/a
 R1     a718bd8     bank   sign-off        +15.2   0         +4.2   0         0      2,243       :doc:`r1_bank_signoff`
 B1     211ac1c     top    testbench       n/a     n/a       n/a    n/a       n/a    n/a         :doc:`b1_bench_bridge`
 F1     211ac1c     both   flat timing     -583.6  -7,238    -75.6  n/a       n/a    n/a         :doc:`f1_flat_timing`
+R2     b0a32b5     bank   sign-off        +8.6    0         +7.3   0         0      2,264       SIGNOFF PASS, below
+R3     effd0b2     top    routed          +2.1    0         +10.7  0         0      6,484       routed top, below
+F2     effd0b2     both   flat timing     +4.2    0         +7.6   n/a       n/a    n/a         flat timing, below
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -43,6 +46,49 @@ at its largest accepted value, 4, and a lower value would move the bank
 further from its estimate, so it stays at 4 and the planned size is corrected
 in the specification. Synthesis estimated +3 ps (bank) and +6 ps (top) of
 setup slack at 800 ps with estimated wires.
+
+3. Bank sign-off
+================
+
+Run R2 is the bank's whole sign-off run, recorded in ``runs/signoff.csv``. It
+gave SIGNOFF PASS with 27 checks passed and six not applicable (frozen,
+antenna, rebuilt, levels, goals and record, the last because the run wrote
+the figures). Its figures are setup +8.6 ps at SS, hold +7.3 ps at FF, 17.4 mW
+on the workload, and a static drop of 0.42% against the bank's share of 1.0%.
+An excerpt of its report is in ``runs/signoff_soria_bank.txt``.
+
+4. Routed top and flat timing
+=============================
+
+Run R3 routed the top on the routed bank's views, with the tree reaching each
+bank's clock pin early by its insertion delay less 30 ps. The flow's own
+report gives setup +2.1 ps at SS and hold +10.7 ps at FF, no overflow at
+global routing and no router violation, 51,305 cells of which 15.7% are SLVT,
+after repair gave slack back for power (23.0% before).
+
+Run F2 timed R3 flat with all eight banks, after the functional false paths
+of run F1. Every path meets in both modes at SS and FF:
+
+.. code-block:: text
+
+   func  SS  setup     4.2 ps  hold   31.0 ps  skew  38.7 ps u_bank0  FAIL
+   func  FF  setup   219.8 ps  hold    7.6 ps  skew  19.9 ps u_bank0  PASS
+   shift SS  setup  6670.8 ps  hold   31.0 ps  skew  38.7 ps u_bank0  FAIL
+   shift FF  setup  7321.9 ps  hold    7.6 ps  skew  19.9 ps u_bank0  PASS
+
+The boundary skew still misses at SS: the widest gap between a bank's port
+register and a top boundary register is 38.7 ps against 30 ps, down from 43.7
+ps in F1. Most of it is the spread of the bank's own port registers (28.6 ps
+at SS). The bank's tree is built to a skew bound of 20 ps, and the bank's
+sign-off reads 29 ps of skew over all its registers (run R1). Closing the gap
+needs a bank tree that balances the port registers more tightly, and the
+bank's sign-off again. It stays in ``signoff/pending``.
+
+5. RTL freeze
+=============
+
+The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later
+changes to the RTL need a reason from a report, a review or a failing test.
 
 .. toctree::
    :hidden:
