@@ -6,18 +6,21 @@
 #   -rd lefs="LEF ..." -rd gds="GDS ..." -rd top=NAME -rd out_file=GDS
 #   -rd allow_empty=REGEX
 
+import os
 import re
 import sys
 
 import pya
 
 # Layer map and reader settings of the kit's technology
-# The technology names its LEF files relative to the DEF's folder. They are
-# given here in full, so that the vias of the DEF are found wherever it lies.
+# The reader takes LEF files relative to the DEF's folder, so every path is
+# made absolute. A block's LEF that is not found is replaced by an empty macro
+# without a size, and its mirrored copies are then placed a whole block height
+# off, with only a warning.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 
 # Placed and routed design
 layout = pya.Layout()

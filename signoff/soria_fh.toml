@@ -107,3 +107,76 @@ input_ns  = [0.0, 0.36]
 output_ns = [0.0, 0.32]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = [
+  "ev0_data[0]", "ev0_data[1]", "ev1_data[0]", "ev1_data[1]",
+  "ev2_data[0]", "ev2_data[1]", "ev3_data[0]", "ev3_data[1]",
+  "ev4_data[0]", "ev4_data[1]", "ev5_data[0]", "ev5_data[1]",
+  "ev6_data[0]", "ev6_data[1]", "ev7_data[0]", "ev7_data[1]"
+]
+reason = "the event's two reserved bits are zero by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]",
+  "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
+  "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]"
+]
+reason = "the slave decodes word offsets 0x000 to 0xFFF; hsel selects it and hsize must be a word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "every beat is taken as a single transfer, NONSEQ and SEQ alike, and no protection level is refused"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "rx0_data[0]", "rx0_data[1]", "rx0_data[2]", "rx1_data[0]", "rx1_data[1]", "rx1_data[2]",
+  "rx2_data[0]", "rx2_data[1]", "rx2_data[2]", "rx3_data[0]", "rx3_data[1]", "rx3_data[2]"
+]
+reason = "the record's three reserved bits are ignored by the interface specification"
+
+# Crossings
+# The reset bypass is listed ahead of the synchronizer, so that it takes the
+# pin's paths to the reset registers and the synchronizer the rest.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_reset.core_reset_q", "u_reset.ready_reset_q"]
+modes  = ["func"]
+reason = "test-mode bypass of the reset synchronizer; with test_mode held low the registers take the synchronizer's output, which the equivalence proof with test_mode low shows"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "the core reset pin, asynchronous at both edges, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_fab.request_q", "u_bridge_core.acknowledge_q", "u_reset.core_ready_q"]
+reason = "the bridge's four-phase request and acknowledge and the core-ready flag, levels held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_fab.staging_data_q", "u_bridge_fab.staging_set_q", "u_bridge_fab.staging_way_q", "u_bridge_fab.staging_bank_q", "u_bridge_fab.command_read_q", "u_bridge_fab.command_index_q"]
+reason = "staged word and command, held from before the request rises until the acknowledge; the core side takes them on the synchronized rising request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.read_data_q"]
+reason = "counter value captured before the acknowledge rises and held until the request falls; the fabric side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "with scan_en held low the scan inputs reach only SI pins, which every scan flop ignores; the shift mode times them"
