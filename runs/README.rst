@@ -29,6 +29,7 @@ F1     211ac1c     both   flat timing     -583.6  -7,238    -75.6  n/a       n/a
 R2     b0a32b5     bank   sign-off        +8.6    0         +7.3   0         0      2,264       SIGNOFF PASS, below
 R3     effd0b2     top    routed          +2.1    0         +10.7  0         0      6,484       routed top, below
 F2     effd0b2     both   flat timing     +4.2    0         +7.6   n/a       n/a    n/a         flat timing, below
+R4     effd0b2     top    sign-off        met     0         met    0         n/a    6,484       top sign-off, below
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -84,7 +85,37 @@ sign-off reads 29 ps of skew over all its registers (run R1). Closing the gap
 needs a bank tree that balances the port registers more tightly, and the
 bank's sign-off again. It stays in ``signoff/pending``.
 
-5. RTL freeze
+5. Top sign-off
+===============
+
+Run R4 is the top's first whole sign-off run, on the routed top of run R3 and
+the bank of run R2. An excerpt is in ``runs/signoff_soria_fh.txt``. Setup
+and hold met in both modes at SS, TT and FF with the banks timed by their
+views, and the clocks, electrical, constraint, power, grid, placement and
+macro checks passed. It failed four checks.
+
+* ``structure`` and ``crossings``: the reserved event bits, the inputs that
+  the interface specification leaves unread, and the bridge's crossings had no
+  entries in the configuration. They are listed now, and a run of these two
+  checks on the same layout passed.
+* ``lvs``: the four mirrored north banks stood a bank height low in the GDS.
+  The merge had passed the bank's LEF by a relative path, which the reader
+  takes from the DEF's folder, so it made an empty macro without a size. Every
+  LEF path is now absolute, and the merged GDS places all eight banks where
+  the database has them.
+* ``ir``: VDD drops 8.59% (60.1 mV) against the top's share of 2.0%, while
+  VSS passes on the same bumps.
+
+.. code-block:: text
+
+   fail drop/VDD: 8.5896 % (at most 2), 60.1 mV at clkbuf_leaf_54_core_clk (68.094, 143.91)
+
+Even the rail at the die's corner reads about 50 mV of drop, so the fault lies
+in the VDD path from the M9 bumps down to the top's rails and not in the local
+rails. The grid script's VDD connections between M9, M8 and M7 are the first
+thing to check. It stays open in ``signoff/pending``.
+
+6. RTL freeze
 =============
 
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later

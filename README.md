@@ -1,0 +1,85 @@
+# Soria-FH
+
+Soria-FH is the OPRA options feed decoder of a feed handler ASIC, on ASAP7 at
+1.25 GHz. Four 160-bit ingress lanes from the 100GbE framers enter on the west
+edge. The top level `soria_fh` decodes each record, builds an 89-bit series
+key, hashes it to one of eight lookup banks, and sends it through a 4x8
+request crossbar. Each bank `soria_bank` is a hardened partition, placed eight
+times, with four 256x128 SRAMs (one per way, 8,192 series in all). It compares
+the ways, rescales the price and emits a 112-bit series event on its own lane
+at the east edge, 10 cycles after the record was taken, from every bank. Table
+writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
+
+![Routed top level: eight banks around the spine](runs/soria_fh_final.png)
+
+**Status: not signed off.** Both levels reach routed GDS at full size. The
+bank's whole sign-off run gives SIGNOFF PASS (commit b0a32b5). The top's whole
+run (commit effd0b2) passes timing in both modes at every corner, clocks,
+power, grid and macros, and misses the static IR drop on VDD and LVS, the
+latter from a fault of the GDS merge that is now fixed. The project's flat
+timing across both levels meets every path, and misses the 30 ps agreement of
+boundary clocks at SS. Every open item stands in `signoff/pending`. The RTL is
+frozen at commit d5a3c86. Figures below come from the runs named in the table,
+recorded in `runs/`.
+
+## Targets and results
+
+The table gives each target of the requirements, the figure measured, and the
+run that measured it (see the run log in `runs/`).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top met in both modes at SS, TT, FF; flat +4.2 ps | bank sign-off R2; top sign-off R4; flat F2 |
+| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top met; flat +7.6 ps | bank sign-off R2; top sign-off R4; flat F2 |
+| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` |
+| Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
+| Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
+| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` |
+| Partition utilization | 54% | 54.0% at floorplan, 55.1% routed | `make check-targets` |
+| Channels between banks | <= 10 um | 9.936 um | `make check-targets` |
+| Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
+| SLVT share | <= 28% per level | bank 1.5%, top 15.7% | `make check-targets` |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 8.59% (open), VSS within | sign-off `ir` (R2, R4) |
+| Boundary registers across levels | within 30 ps | 38.7 ps at SS (open), 19.9 ps at FF | `make flat-timing` (F2) |
+| Scan | 37 chains at the top | 37 chains flushed, 0 bits wrong | `make scan-sim-top` |
+
+## Build and test
+
+The test command is `make ci`. It runs the sign-off command's function checks
+on both levels (lock, design, testbench, coverage, mutants), the bank's flow through
+placement with its gate, the equivalence of the placed bank with the RTL, the
+early sign-off of both placed levels, and the project's own floorplan, scan
+and four-state checks. It ends with a line `checks: N passed, M failed`.
+
+`make signoff` rebuilds both levels from the RTL to GDS and timing views and
+runs the sign-off command on the bank and then on the top, followed by the
+flat timing across both levels and the project's own target checks.
+`make layout` stops after the GDS.
+
+The build needs the `signoff` command on the path, the team's synthesis,
+place-and-route, simulation and equivalence tools listed in `tools/README.rst`
+(which names the tool that runs each step), the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and the open tools OpenROAD, Yosys,
+Verilator and KLayout. Build output goes to `build/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the bank, the top and the wrappers |
+| `model/` | reference model, SRAM and clock-gate simulation models |
+| `tb/`, `tests/` | top-level testbench, four-state bench, scan shift benches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout scripts, one per stage, and their make rules |
+| `scripts/` | the project's own checks and generators |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `doc/` | specification, interface specification, review table |
+| `runs/` | run log, run records, layout pictures, recorded figures |
+| `tools/` | everything that names the team's tools |
+
+## Hand-off
+
+The east-edge pin order of the event lanes, which the strategy block's owners
+need, is given in the specification, section Floorplan, East-edge pin order. `make layout` writes the GDS, LEF and
+Liberty views, the final netlists and SPEF of both levels under `build/`, and
+the SDCs are in `constraints/`.
