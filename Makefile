@@ -30,7 +30,7 @@ ci:
 	  place-bank     "$(MAKE) place-bank check-place-bank" \
 	  equiv-bank     "$(MAKE) equiv-bank-place" \
 	  early-bank     "$(SIGNOFF) run signoff/soria_bank.toml --early $(BUILD)/soria_bank/5_place.def --out $(CI_DIR)/early-bank -j 8" \
-	  place-top      "$(MAKE) place-top check-place-top" \
+	  place-top      "$(MAKE) views-bank place-top check-place-top" \
 	  early-top      "$(SIGNOFF) run signoff/soria_fh.toml --early $(BUILD)/soria_fh/5_place.def --out $(CI_DIR)/early-top -j 8" \
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
