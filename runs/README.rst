@@ -92,7 +92,9 @@ Run R4 is the top's first whole sign-off run, on the routed top of run R3 and
 the bank of run R2. An excerpt is in ``runs/signoff_soria_fh.txt``. Setup
 and hold met in both modes at SS, TT and FF with the banks timed by their
 views, and the clocks, electrical, constraint, power, grid, placement and
-macro checks passed. It failed four checks.
+macro checks passed, as did levels (the bank's passing run on the same GDS and
+RTL) and goals. The run took 90 minutes and ended in SIGNOFF FAIL, with 24
+checks passed and six failed.
 
 * ``structure`` and ``crossings``: the reserved event bits, the inputs that
   the interface specification leaves unread, and the bridge's crossings had no
@@ -103,6 +105,11 @@ macro checks passed. It failed four checks.
   takes from the DEF's folder, so it made an empty macro without a size. Every
   LEF path is now absolute, and the merged GDS places all eight banks where
   the database has them.
+* ``drc``: the deck found front-end markers (ACTIVE, LIG, LISD and M1
+  rules) where the misplaced north banks overlapped the spine's cells. The
+  deck on the merged GDS after the fix had not finished when the session
+  ended. LVS on that GDS passed, 7 of 7 items.
+* ``record``: the top's figures are not in ``runs/signoff.csv`` yet.
 * ``ir``: VDD drops 8.59% (60.1 mV) against the top's share of 2.0%, while
   VSS passes on the same bumps.
 

@@ -15,8 +15,11 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 **Status: not signed off.** Both levels reach routed GDS at full size. The
 bank's whole sign-off run gives SIGNOFF PASS (commit b0a32b5). The top's whole
 run (commit effd0b2) passes timing in both modes at every corner, clocks,
-power, grid and macros, and misses the static IR drop on VDD and LVS, the
-latter from a fault of the GDS merge that is now fixed. The project's flat
+power, grid, macros, levels and goals, and ends in SIGNOFF FAIL. It misses the
+static IR drop on VDD, and LVS and DRC on a GDS that a fault of the merge had
+misplaced. The merge is fixed, and LVS passes on the new GDS; its DRC had not
+finished when the session ended. Missing structure and crossing entries are
+now listed. The project's flat
 timing across both levels meets every path, and misses the 30 ps agreement of
 boundary clocks at SS. Every open item stands in `signoff/pending`. The RTL is
 frozen at commit d5a3c86. Figures below come from the runs named in the table,
