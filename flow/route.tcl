@@ -50,17 +50,24 @@ detailed_route \
   -top_routing_layer $top_layer \
   -verbose 1
 
-# Hold on extracted wires
+# Setup and hold on extracted wires
 # The repair on global routes takes the long wires from scan_en down to the
 # SRAM enables as faster than extraction does. Ends that miss hold on the
 # routed wires are mended, and the nets that change are routed anew. A margin
 # just under zero keeps the repair off the request pins that meet hold
-# narrowly, which it would otherwise pad by the hundred.
+# narrowly, which it would otherwise pad by the hundred. Setup is mended first
+# on the same wires, to 10 ps or the level's own margin, since the slack given
+# back for power leaves the long boundary paths with little to spare.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/route_extracted.spef
 read_spef $level_dir/route_extracted.spef
 tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
+set setup_margin 10
+if {[info exists routed_setup_margin]} {
+  set setup_margin $routed_setup_margin
+}
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin -1
 detailed_placement
 global_route -end_incremental

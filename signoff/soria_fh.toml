@@ -31,55 +31,55 @@ gds  = "build/soria_bank/6_final.gds"
 lib  = { slow = "build/soria_bank/views/soria_bank_slow.lib", typical = "build/soria_bank/views/soria_bank_typical.lib", fast = "build/soria_bank/views/soria_bank_fast.lib" }
 
 # Power
-# Feed points are the bumps of the specification's 40 um grid, each on the M9
-# strap of its own net at the bump's row, as the top's grid script lists them
-# in build/soria_fh/reports/bumps.rpt.
+# Feed points are the bumps of the specification's 40 um grid, each where its
+# own net's M9 and M8 straps cross under it, as the top's grid script lists
+# them in build/soria_fh/reports/bumps.rpt.
 [power]
 sources.VDD = [
-  ["M9", 17.040, 14.150], ["M9", 17.040, 94.150], ["M9", 17.040, 174.150],
-  ["M9", 17.040, 254.150], ["M9", 17.040, 334.150], ["M9", 57.040, 54.150],
-  ["M9", 57.040, 134.150], ["M9", 57.040, 214.150], ["M9", 57.040, 294.150],
-  ["M9", 97.040, 14.150], ["M9", 97.040, 94.150], ["M9", 97.040, 174.150],
-  ["M9", 97.040, 254.150], ["M9", 97.040, 334.150], ["M9", 137.040, 54.150],
-  ["M9", 137.040, 134.150], ["M9", 137.040, 214.150], ["M9", 137.040, 294.150],
-  ["M9", 177.040, 14.150], ["M9", 177.040, 94.150], ["M9", 177.040, 174.150],
-  ["M9", 177.040, 254.150], ["M9", 177.040, 334.150], ["M9", 217.040, 54.150],
-  ["M9", 217.040, 134.150], ["M9", 217.040, 214.150], ["M9", 217.040, 294.150],
-  ["M9", 257.040, 14.150], ["M9", 257.040, 94.150], ["M9", 257.040, 174.150],
-  ["M9", 257.040, 254.150], ["M9", 257.040, 334.150], ["M9", 297.040, 54.150],
-  ["M9", 297.040, 134.150], ["M9", 297.040, 214.150], ["M9", 297.040, 294.150],
-  ["M9", 337.040, 14.150], ["M9", 337.040, 94.150], ["M9", 337.040, 174.150],
-  ["M9", 337.040, 254.150], ["M9", 337.040, 334.150], ["M9", 377.040, 54.150],
-  ["M9", 377.040, 134.150], ["M9", 377.040, 214.150], ["M9", 377.040, 294.150],
-  ["M9", 417.040, 14.150], ["M9", 417.040, 94.150], ["M9", 417.040, 174.150],
-  ["M9", 417.040, 254.150], ["M9", 417.040, 334.150], ["M9", 457.040, 54.150],
-  ["M9", 457.040, 134.150], ["M9", 457.040, 214.150], ["M9", 457.040, 294.150],
-  ["M9", 497.040, 14.150], ["M9", 497.040, 94.150], ["M9", 497.040, 174.150],
-  ["M9", 497.040, 254.150], ["M9", 497.040, 334.150], ["M9", 537.040, 54.150],
-  ["M9", 537.040, 134.150], ["M9", 537.040, 214.150], ["M9", 537.040, 294.150]
+  ["M9", 16.840, 12.350], ["M9", 16.840, 92.350], ["M9", 16.840, 172.350],
+  ["M9", 16.840, 252.350], ["M9", 16.840, 332.350], ["M9", 56.840, 52.350],
+  ["M9", 56.840, 132.350], ["M9", 56.840, 212.350], ["M9", 56.840, 292.350],
+  ["M9", 96.840, 12.350], ["M9", 96.840, 92.350], ["M9", 96.840, 172.350],
+  ["M9", 96.840, 252.350], ["M9", 96.840, 332.350], ["M9", 136.840, 52.350],
+  ["M9", 136.840, 132.350], ["M9", 136.840, 212.350], ["M9", 136.840, 292.350],
+  ["M9", 176.840, 12.350], ["M9", 176.840, 92.350], ["M9", 176.840, 172.350],
+  ["M9", 176.840, 252.350], ["M9", 176.840, 332.350], ["M9", 216.840, 52.350],
+  ["M9", 216.840, 132.350], ["M9", 216.840, 212.350], ["M9", 216.840, 292.350],
+  ["M9", 256.840, 12.350], ["M9", 256.840, 92.350], ["M9", 256.840, 172.350],
+  ["M9", 256.840, 252.350], ["M9", 256.840, 332.350], ["M9", 296.840, 52.350],
+  ["M9", 296.840, 132.350], ["M9", 296.840, 212.350], ["M9", 296.840, 292.350],
+  ["M9", 336.840, 12.350], ["M9", 336.840, 92.350], ["M9", 336.840, 172.350],
+  ["M9", 336.840, 252.350], ["M9", 336.840, 332.350], ["M9", 376.840, 52.350],
+  ["M9", 376.840, 132.350], ["M9", 376.840, 212.350], ["M9", 376.840, 292.350],
+  ["M9", 416.840, 12.350], ["M9", 416.840, 92.350], ["M9", 416.840, 172.350],
+  ["M9", 416.840, 252.350], ["M9", 416.840, 332.350], ["M9", 456.840, 52.350],
+  ["M9", 456.840, 132.350], ["M9", 456.840, 212.350], ["M9", 456.840, 292.350],
+  ["M9", 496.840, 12.350], ["M9", 496.840, 92.350], ["M9", 496.840, 172.350],
+  ["M9", 496.840, 252.350], ["M9", 496.840, 332.350], ["M9", 536.840, 52.350],
+  ["M9", 536.840, 132.350], ["M9", 536.840, 212.350], ["M9", 536.840, 292.350]
 ]
 sources.VSS = [
-  ["M9", 20.240, 54.150], ["M9", 20.240, 134.150], ["M9", 20.240, 214.150],
-  ["M9", 20.240, 294.150], ["M9", 60.240, 14.150], ["M9", 60.240, 94.150],
-  ["M9", 60.240, 174.150], ["M9", 60.240, 254.150], ["M9", 60.240, 334.150],
-  ["M9", 100.240, 54.150], ["M9", 100.240, 134.150], ["M9", 100.240, 214.150],
-  ["M9", 100.240, 294.150], ["M9", 140.240, 14.150], ["M9", 140.240, 94.150],
-  ["M9", 140.240, 174.150], ["M9", 140.240, 254.150], ["M9", 140.240, 334.150],
-  ["M9", 180.240, 54.150], ["M9", 180.240, 134.150], ["M9", 180.240, 214.150],
-  ["M9", 180.240, 294.150], ["M9", 220.240, 14.150], ["M9", 220.240, 94.150],
-  ["M9", 220.240, 174.150], ["M9", 220.240, 254.150], ["M9", 220.240, 334.150],
-  ["M9", 260.240, 54.150], ["M9", 260.240, 134.150], ["M9", 260.240, 214.150],
-  ["M9", 260.240, 294.150], ["M9", 300.240, 14.150], ["M9", 300.240, 94.150],
-  ["M9", 300.240, 174.150], ["M9", 300.240, 254.150], ["M9", 300.240, 334.150],
-  ["M9", 340.240, 54.150], ["M9", 340.240, 134.150], ["M9", 340.240, 214.150],
-  ["M9", 340.240, 294.150], ["M9", 380.240, 14.150], ["M9", 380.240, 94.150],
-  ["M9", 380.240, 174.150], ["M9", 380.240, 254.150], ["M9", 380.240, 334.150],
-  ["M9", 420.240, 54.150], ["M9", 420.240, 134.150], ["M9", 420.240, 214.150],
-  ["M9", 420.240, 294.150], ["M9", 460.240, 14.150], ["M9", 460.240, 94.150],
-  ["M9", 460.240, 174.150], ["M9", 460.240, 254.150], ["M9", 460.240, 334.150],
-  ["M9", 500.240, 54.150], ["M9", 500.240, 134.150], ["M9", 500.240, 214.150],
-  ["M9", 500.240, 294.150], ["M9", 540.240, 14.150], ["M9", 540.240, 94.150],
-  ["M9", 540.240, 174.150], ["M9", 540.240, 254.150], ["M9", 540.240, 334.150]
+  ["M9", 20.440, 55.950], ["M9", 20.440, 135.950], ["M9", 20.440, 215.950],
+  ["M9", 20.440, 295.950], ["M9", 60.440, 15.950], ["M9", 60.440, 95.950],
+  ["M9", 60.440, 175.950], ["M9", 60.440, 255.950], ["M9", 60.440, 335.950],
+  ["M9", 100.440, 55.950], ["M9", 100.440, 135.950], ["M9", 100.440, 215.950],
+  ["M9", 100.440, 295.950], ["M9", 140.440, 15.950], ["M9", 140.440, 95.950],
+  ["M9", 140.440, 175.950], ["M9", 140.440, 255.950], ["M9", 140.440, 335.950],
+  ["M9", 180.440, 55.950], ["M9", 180.440, 135.950], ["M9", 180.440, 215.950],
+  ["M9", 180.440, 295.950], ["M9", 220.440, 15.950], ["M9", 220.440, 95.950],
+  ["M9", 220.440, 175.950], ["M9", 220.440, 255.950], ["M9", 220.440, 335.950],
+  ["M9", 260.440, 55.950], ["M9", 260.440, 135.950], ["M9", 260.440, 215.950],
+  ["M9", 260.440, 295.950], ["M9", 300.440, 15.950], ["M9", 300.440, 95.950],
+  ["M9", 300.440, 175.950], ["M9", 300.440, 255.950], ["M9", 300.440, 335.950],
+  ["M9", 340.440, 55.950], ["M9", 340.440, 135.950], ["M9", 340.440, 215.950],
+  ["M9", 340.440, 295.950], ["M9", 380.440, 15.950], ["M9", 380.440, 95.950],
+  ["M9", 380.440, 175.950], ["M9", 380.440, 255.950], ["M9", 380.440, 335.950],
+  ["M9", 420.440, 55.950], ["M9", 420.440, 135.950], ["M9", 420.440, 215.950],
+  ["M9", 420.440, 295.950], ["M9", 460.440, 15.950], ["M9", 460.440, 95.950],
+  ["M9", 460.440, 175.950], ["M9", 460.440, 255.950], ["M9", 460.440, 335.950],
+  ["M9", 500.440, 55.950], ["M9", 500.440, 135.950], ["M9", 500.440, 215.950],
+  ["M9", 500.440, 295.950], ["M9", 540.440, 15.950], ["M9", 540.440, 95.950],
+  ["M9", 540.440, 175.950], ["M9", 540.440, 255.950], ["M9", 540.440, 335.950]
 ]
 
 # Scan

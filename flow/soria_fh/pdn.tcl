@@ -28,10 +28,13 @@ set first_x     [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set first_y     [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 # M8 and M9 pairs
-# A pair of 1.6 um straps runs along each bump row on M8 and each bump column
-# on M9, VDD on the south or west side of the line and VSS on the other. A
-# bump lands on its own net's strap beside the line.
-set strap_width  1.6
+# A pair of straps runs along each bump row on M8 and each bump column on M9,
+# VDD on the south or west side of the line and VSS on the other. Under each
+# bump its own net's M9 and M8 straps cross, which is its feed point. The
+# straps are as wide as M8 allows, and M7 runs at the pitch of the M5 and M6
+# straps, which keeps the drop from the bumps to the banks' pins and the
+# spine's cells within the top's share.
+set strap_width  2.0
 set strap_gap    1.6
 set strap_offset [expr {($strap_width + $strap_gap) / 2.0}]
 
@@ -44,7 +47,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64  -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64  -pitch 5.4  -offset 2.4
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_gap -pitch $bump_pitch \
   -offset [expr {$first_y - $strap_offset}] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_gap -pitch $bump_pitch \
@@ -65,7 +68,7 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bumps and their feed points, on the M9 strap of their own net
+# Bumps and their feed points, where the straps of their own net cross
 set report [open $reports/bumps.rpt w]
 puts $report [format "%-4s %6s %4s %9s %9s" net column row x y]
 for {set column 0} {$column < $columns} {incr column} {
@@ -73,9 +76,9 @@ for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$first_x + $column * $bump_pitch}]
     set y [expr {$first_y + $row * $bump_pitch}]
     if {($column + $row) % 2 == 0} {
-      puts $report [format "%-4s %6d %4d %9.3f %9.3f" VDD $column $row [expr {$x - $strap_offset}] $y]
+      puts $report [format "%-4s %6d %4d %9.3f %9.3f" VDD $column $row [expr {$x - $strap_offset}] [expr {$y - $strap_offset}]]
     } else {
-      puts $report [format "%-4s %6d %4d %9.3f %9.3f" VSS $column $row [expr {$x + $strap_offset}] $y]
+      puts $report [format "%-4s %6d %4d %9.3f %9.3f" VSS $column $row [expr {$x + $strap_offset}] [expr {$y + $strap_offset}]]
     }
   }
 }

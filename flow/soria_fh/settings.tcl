@@ -9,14 +9,19 @@ set clock_layers  M4-M7
 # Bank clock pins
 # The tree builder reaches a bank's clock pin early by the insertion delay in
 # the bank's view, which is the latency of its latest register (248 ps at SS).
-# The bank's port registers are clocked about 220 ps after the pin, so the pin
-# is clocked 30 ps later than the view alone would ask, which brings them
-# level with the top's boundary registers.
+# The bank's port registers are clocked up to 30 ps before its latest one, so
+# the pin is clocked 22 ps later than the view alone would ask, which centres
+# them on the top's boundary registers at SS and FF.
 set block_clock_pins {u_bank*/core_clk}
-set block_clock_lag  30
+set block_clock_lag  22
 
 # Slack given back for power on global routes
 set recover_power 1
+
+# Setup slack kept on extracted wires
+# The sign-off extraction reads the 500 um event paths from the west banks to
+# the egress registers up to 14 ps slower than the router's own.
+set routed_setup_margin 20
 
 # Chains as {clock scan_in scan_out}; the banks own scan_in[31:0]
 set scan_chains {
