@@ -595,9 +595,9 @@ bank     M1, M2      horizontal   0.018, every row    rails
 bank     M5          vertical     0.12, 5.4           straps, also over the SRAMs' M4 supply stripes
 bank     M6          horizontal   0.288, 5.4          straps, which are the bank's supply pins
 top      M1 to M6    as the bank  as the bank         rails and straps of the top's own rows
-top      M7          vertical     0.544, 10.8         straps that join the banks' M6 pins
-top      M8          horizontal   1.6, 40             a pair along each bump row
-top      M9          vertical     1.6, 40             a pair along each bump column, supply pins
+top      M7          vertical     0.544, 5.4          straps that join the banks' M6 pins
+top      M8          horizontal   2.0, 40             a pair along each bump row
+top      M9          vertical     2.0, 40             a pair along each bump column, supply pins
 =======  ==========  ===========  ==================  ===============================================
 
 The feed points are VDD and VSS bumps on M9 on a 40 um square grid centred on
@@ -605,11 +605,13 @@ the die, each bump centre at least 5 um from the die edge. On the die of
 557.28 x 348.30 um the grid has 14 columns at x = 18.64 + 40i um (i = 0 to 13)
 and 9 rows at y = 14.15 + 40j um (j = 0 to 8), which gives 126 bumps. VDD and
 VSS alternate in a checkerboard, VDD where i + j is even, so each net has 63
-bumps in a staggered array. The pair of M9 straps along a column has VDD
-centred 1.6 um west of the column line and VSS 1.6 um east of it, and the M8
-pair along a row has VDD south of the row line and VSS north of it. Each bump
-lands on the M9 strap of its own net. Its feed point for the IR analysis is
-that strap at the bump's y, as the power grid script lists them (bumps.rpt).
+bumps in a staggered array. The M8 and M9 straps are 2.0 um wide with a gap
+of 1.6 um. The pair of M9 straps along a column has VDD centred 1.8 um west
+of the column line and VSS 1.8 um east of it, and the M8 pair along a row has
+VDD south of the row line and VSS north of it. Under each bump the M9 and M8
+straps of its own net cross, and that crossing, 2.5 um from the bump centre,
+is its feed point for the IR analysis, as the power grid script lists them
+(bumps.rpt). M7 straps run at a pitch of 5.4 um, as the M5 and M6 straps do.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The bank may drop 1.0% from its M6 pins to its cells and

@@ -30,6 +30,7 @@ R2     b0a32b5     bank   sign-off        +8.6    0         +7.3   0         0  
 R3     effd0b2     top    routed          +2.1    0         +10.7  0         0      6,484       routed top, below
 F2     effd0b2     both   flat timing     +4.2    0         +7.6   n/a       n/a    n/a         flat timing, below
 R4     effd0b2     top    sign-off        met     0         met    0         n/a    6,484       top sign-off, below
+R5     31103b2     top    timing, decks   +5.9    0         +10.2  0         0      6,315       second top layout, below
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -122,7 +123,33 @@ in the VDD path from the M9 bumps down to the top's rails and not in the local
 rails. The grid script's VDD connections between M9, M8 and M7 are the first
 thing to check. It stays open in ``signoff/pending``.
 
-6. RTL freeze
+6. Second top layout
+====================
+
+Run R5 rebuilt the top with three changes and ran the sign-off command's
+timing, layout and deck groups on it. An excerpt is in
+``runs/signoff_soria_fh_r5.txt``.
+
+* Grid. The feed points moved to where each bump's own M9 and M8 straps
+  cross. A point that touches the M8 vias from one side only was found not to
+  join them in the drop analysis, so current ran 40 um along M9 first. With
+  the crossing the drop fell to 1.96%, and straps widened to 2.0 um with M7 at
+  a pitch of 5.4 um gave 1.44% on VDD and 1.34% on VSS, against 2.0%.
+* Setup repair on the extracted wires ahead of the hold repair, with a 20 ps
+  margin at the top, because the router's own figure read 14 ps better than
+  sign-off's. The clock lag at the bank pins went from 30 to 22 ps.
+* SLVT share 20.0%, after repair gave slack back for power.
+
+Setup met at +5.9 ps at SS (bank 0 to an egress register) and hold at
++10.2 ps at FF. IR, DRC (no rule beyond the stock ones, on 392 of 1,960
+windows) and LVS (7 of 7) passed; ir and drc printed FAIL only because their
+pending rows still stood, which are now removed. Flat timing on this layout
+meets every path, with setup +16.2 ps at SS and hold +7.6 ps at FF, and the
+boundary skew reads 35.6 ps at SS and 22.6 ps at FF. Clock lags of 15, 22 and
+30 ps gave 32, 36 and 39 ps, so the top's tree alone cannot close it. A new
+whole run of the top, with --record, is the next step.
+
+7. RTL freeze
 =============
 
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later

@@ -15,11 +15,12 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 **Status: not signed off.** Both levels reach routed GDS at full size. The
 bank's whole sign-off run gives SIGNOFF PASS (commit b0a32b5). The top's whole
 run (commit effd0b2) passes timing in both modes at every corner, clocks,
-power, grid, macros, levels and goals, and ends in SIGNOFF FAIL. It misses the
-static IR drop on VDD, and LVS and DRC on a GDS that a fault of the merge had
-misplaced. The merge is fixed, and LVS passes on the new GDS; its DRC had not
-finished when the session ended. Missing structure and crossing entries are
-now listed. The project's flat
+power, grid, macros, levels and goals, and ends in SIGNOFF FAIL on the static
+IR drop, on LVS and DRC of a GDS that a fault of the merge had misplaced, and
+on missing structure and crossing entries. All are mended: on the second top
+layout (run R5) the timing, layout and deck groups pass, with a VDD drop of
+1.44%, and the entries pass their checks. A new whole run of the top has not
+been made yet. The project's flat
 timing across both levels meets every path, and misses the 30 ps agreement of
 boundary clocks at SS. Every open item stands in `signoff/pending`. The RTL is
 frozen at commit d5a3c86. Figures below come from the runs named in the table,
@@ -32,8 +33,8 @@ run that measured it (see the run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top met in both modes at SS, TT, FF; flat +4.2 ps | bank sign-off R2; top sign-off R4; flat F2 |
-| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top met; flat +7.6 ps | bank sign-off R2; top sign-off R4; flat F2 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top +5.9 ps; flat +16.2 ps | sign-off R2, R5; `make flat-timing` |
+| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top +10.2 ps; flat +7.6 ps | sign-off R2, R5; `make flat-timing` |
 | Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
@@ -41,9 +42,9 @@ run that measured it (see the run log in `runs/`).
 | Partition utilization | 54% | 54.0% at floorplan, 55.1% routed | `make check-targets` |
 | Channels between banks | <= 10 um | 9.936 um | `make check-targets` |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 1.5%, top 15.7% | `make check-targets` |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 8.59% (open), VSS within | sign-off `ir` (R2, R4) |
-| Boundary registers across levels | within 30 ps | 38.7 ps at SS (open), 19.9 ps at FF | `make flat-timing` (F2) |
+| SLVT share | <= 28% per level | bank 1.5%, top 20.0% | `make check-targets` |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 1.44%, VSS 1.34% | sign-off `ir` (R2, R5) |
+| Boundary registers across levels | within 30 ps | 35.6 ps at SS (open), 22.6 ps at FF | `make flat-timing` on R5 |
 | Scan | 37 chains at the top | 37 chains flushed, 0 bits wrong | `make scan-sim-top` |
 
 ## Build and test
