@@ -6,7 +6,12 @@ source flow/common.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-open_corner_stage 7_route {SS FF}
+# A level may end its routing with an ECO stage of its own, named in its settings.
+set routed_stage 7_route
+if {[info exists finish_from]} {
+  set routed_stage $finish_from
+}
+open_corner_stage $routed_stage {SS FF}
 
 set block [ord::get_db_block]
 

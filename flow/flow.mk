@@ -52,7 +52,27 @@ BANK_FAST_LIB := $(BANK_VIEWS)/soria_bank_fast.lib
 
 $(eval $(call layout_stage,soria_fh,6_cts,flow/cts.tcl,$(TOP_DIR)/5_place.odb flow/corners.tcl tools/hooks/clock_tree.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,7_route,flow/route.tcl,$(TOP_DIR)/6_cts.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
-$(eval $(call layout_stage,soria_fh,8_finish,flow/finish.tcl,$(TOP_DIR)/7_route.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+
+# Bank clock trim on the routed top: the routed netlist and wires, a flat
+# measurement of each bank's clock driver at SS and at FF, then the ECO
+TRIM_READS := $(TOP_DIR)/7_route.v $(TOP_DIR)/7_route.spef $(TOP_DIR)/reports/clock_trim_drivers.txt
+
+$(TRIM_READS) &: $(TOP_DIR)/7_route.odb flow/clock_trim_prep.tcl flow/common.tcl flow/soria_fh/settings.tcl
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/clock_trim_prep.tcl >$(TOP_DIR)/logs/clock_trim_prep.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/clock_trim_prep.log; exit 1; }
+
+$(TOP_DIR)/reports/clock_trim_%.txt: $(TRIM_READS) flow/clock_trim_measure.tcl flow/corners.tcl constraints/soria_fh.func.sdc \
+    $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef
+	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_DIR)/6_final.v BANK_SPEF=$(BANK_DIR)/6_final.spef \
+	  TOP_NETLIST=$(TOP_DIR)/7_route.v TOP_SPEF=$(TOP_DIR)/7_route.spef TOP_SDC=constraints/soria_fh.func.sdc \
+	  DRIVERS=$(TOP_DIR)/reports/clock_trim_drivers.txt OUT=$@.part \
+	  $(TIMER) -no_init -no_splash -threads 2 -exit flow/clock_trim_measure.tcl >$(TOP_DIR)/logs/clock_trim_$*.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/clock_trim_$*.log; exit 1; }
+	mv $@.part $@
+
+$(eval $(call layout_stage,soria_fh,7_trim,flow/clock_trim.tcl,$(TOP_DIR)/7_route.odb $(TOP_DIR)/reports/clock_trim_SS.txt $(TOP_DIR)/reports/clock_trim_FF.txt flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(eval $(call layout_stage,soria_fh,8_finish,flow/finish.tcl,$(TOP_DIR)/7_trim.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 $(TOP_DIR)/6_final.def: $(TOP_DIR)/8_finish.odb ;
 $(TOP_DIR)/6_final.gds: $(BANK_DIR)/6_final.gds $(BANK_LEF)
 
@@ -122,7 +142,7 @@ $(eval $(call top_view,FF,fast,))
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
 .PHONY: cts-bank route-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
-.PHONY: cts-top route-top finish-top views-top
+.PHONY: cts-top route-top trim-top finish-top views-top
 
 floorplan-bank: $(BANK_DIR)/2_floorplan.odb
 pdn-bank:       $(BANK_DIR)/3_pdn.odb
@@ -140,6 +160,7 @@ scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
 cts-top:        $(TOP_DIR)/6_cts.odb
 route-top:      $(TOP_DIR)/7_route.odb
+trim-top:       $(TOP_DIR)/7_trim.odb
 finish-top:     $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/final.png
 views-top:      $(TOP_VIEWS)/soria_fh.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/soria_fh_$(corner).lib)
 

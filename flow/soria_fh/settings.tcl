@@ -15,6 +15,11 @@ set clock_layers  M4-M7
 set block_clock_pins {u_bank*/core_clk}
 set block_clock_lag  22
 
+# Bank clock trim
+# After routing, the flat measurement sizes each bank's clock driver for the
+# least boundary skew (clock_trim.tcl), and the finish starts from that ECO.
+set finish_from 7_trim
+
 # Slack given back for power on global routes
 set recover_power 1
 

@@ -1,0 +1,155 @@
+# =============================================================================
+# clock_trim.tcl : bank clock drivers sized for boundary skew, on the routed top
+# =============================================================================
+#
+# The specification's clock budget holds each bank's port registers and the
+# top's registers on the same paths within 30 ps of each other at SS and FF.
+# The tree builder reaches each bank's clock pin through a buffer of its own,
+# and on the routed layout of run R5 those pins came 11 ps apart at SS, while
+# the bank's internal latency also follows the slew at its pin (23 to 37 ps
+# there), so that the boundary skew reached 35.6 ps at SS. The flat measurement
+# (clock_trim_measure.tcl) tried every buffer size and threshold flavour on
+# each bank's driver with both levels' extracted wires; here each driver takes
+# the cell with the least boundary skew, the worse of SS and FF. The change is
+# an ECO on the routed database: only the resized drivers move, and only
+# their two nets are routed anew.
+
+source flow/common.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+open_corner_stage 7_route {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Driver slew kept at SS, in ps, so that a weak driver does not trade a sharp
+# clock for a few ps of skew
+set slew_limit 45.0
+
+# Tables of both corners: {bank {cell {corner {skew slew}}}} and the drivers
+set tables  {}
+set drivers {}
+set current {}
+foreach corner {SS FF} {
+  set file [open $reports/clock_trim_$corner.txt]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 8} {
+      error "clock_trim: unreadable line in clock_trim_$corner.txt: $line"
+    }
+    lassign $line bank driver cell bank_early bank_late top_early top_late slew
+    if {[string index $cell end] eq "*"} {
+      set cell [string range $cell 0 end-1]
+      dict set current $bank $cell
+    }
+    set skew [expr {max($bank_late - $top_early, $top_late - $bank_early)}]
+    dict set tables $bank $cell $corner [list $skew $slew]
+    dict set drivers $bank $driver
+  }
+  close $file
+}
+if {[dict size $tables] != 8} {
+  error "clock_trim: tables cover [dict size $tables] banks, not 8"
+}
+
+# Choice: the least of the worse corner's skew; the current cell stays unless
+# another gains more than 0.5 ps
+set report [open $reports/clock_trim.rpt w]
+puts $report "Bank clock drivers: boundary skew in ps, worse of early and late gaps, at SS and FF"
+puts $report ""
+puts $report [format "%-8s %-24s %-22s %6s %6s   %-22s %6s %6s" bank driver was SS FF now SS FF]
+set changes {}
+dict for {bank cells} $tables {
+  set was [dict get $current $bank]
+  set best $was
+  set best_skew [expr {max([lindex [dict get $cells $was SS] 0], [lindex [dict get $cells $was FF] 0])}]
+  set was_skew $best_skew
+  dict for {cell corners} $cells {
+    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
+      error "clock_trim: $cell on $bank lacks a corner"
+    }
+    if {[lindex [dict get $corners SS] 1] > $slew_limit} {
+      continue
+    }
+    set skew [expr {max([lindex [dict get $corners SS] 0], [lindex [dict get $corners FF] 0])}]
+    if {$skew < $best_skew - 0.5 || ($best ne $was && $skew < $best_skew)} {
+      set best $cell
+      set best_skew $skew
+    }
+  }
+  puts $report [format "%-8s %-24s %-22s %6.1f %6.1f   %-22s %6.1f %6.1f" $bank [dict get $drivers $bank] \
+    $was {*}[lmap corner {SS FF} {lindex [dict get $cells $was $corner] 0}] \
+    $best {*}[lmap corner {SS FF} {lindex [dict get $cells $best $corner] 0}]]
+  if {$best ne $was} {
+    dict set changes [dict get $drivers $bank] $best
+  }
+}
+puts $report ""
+
+# ECO on the routed database
+global_route -start_incremental
+set moved {}
+set nets  {}
+dict for {name cell} $changes {
+  set inst [$block findInst $name]
+  set master [$db findMaster $cell]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "clock_trim: no instance $name or no cell $cell"
+  }
+  $inst swapMaster $master
+  lappend moved $inst
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+
+# Only the resized drivers move: the rest is locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/clock_trim_legality.rpt
+
+foreach net [lsort -unique $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+  -output_drc $reports/clock_trim_drc.rpt \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
+  -verbose 1
+check_antennas -report_file $reports/clock_trim_antenna.rpt
+
+# Timing of the level on its new wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/7_trim.spef
+read_spef $level_dir/7_trim.spef
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-24s %8.1f ps" "setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  puts $report [format "%-24s %8.1f ps" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $report "[dict size $changes] drivers resized"
+close $report
+
+save_stage 7_trim

@@ -1,0 +1,38 @@
+# =============================================================================
+# clock_trim_prep.tcl : routed top's netlist, wires and bank clock drivers
+# =============================================================================
+#
+# Writes what the flat measurement of the bank clock trim reads: the routed
+# top's netlist and extracted wires, and for each bank the buffer that drives
+# its clock pin. A driver must drive that pin alone, so that a change of its
+# cell moves no other register's clock.
+
+source flow/common.tcl
+
+read_views
+read_db $level_dir/7_route.odb
+set block [ord::get_db_block]
+
+write_verilog $level_dir/7_route.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/7_route.spef
+
+set out [open $reports/clock_trim_drivers.txt w]
+set banks {}
+foreach pin [get_pins $block_clock_pins] {
+  lappend banks [get_full_name [get_cells -of_objects $pin]]
+}
+foreach bank [lsort -dictionary $banks] {
+  set net  [[$block findInst $bank] findITerm core_clk]
+  set net  [$net getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock_trim_prep: $bank's clock pin has no driver"
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads != 1} {
+    error "clock_trim_prep: [[$driver getInst] getName] drives $loads pins, not $bank's clock pin alone"
+  }
+  puts $out "$bank [[$driver getInst] getName]"
+}
+close $out
