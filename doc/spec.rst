@@ -250,7 +250,9 @@ pin nearest to the mean arrival at the bank's registers, so the SRAMs are
 clocked with the registers and not from a separate tree. The bank's clock pin
 sits at the middle of its pin edge. The top's tree runs as a trunk along the
 spine and reaches each bank's clock pin early, by the insertion delay that the
-bank's timing view gives at each corner less 40 ps. The clock budget across the
+bank's timing view gives at each corner less 22 ps. Each bank's clock pin has
+a buffer of its own at the end of the trunk, and after routing that buffer is
+sized for the bank (the clock trim under Budgets). The clock budget across the
 boundary is given under Budgets.
 
 
@@ -642,13 +644,21 @@ ready registers at its ports are balanced to within 30 ps of that mean, at SS
 and at FF, and the tree builder bounds each level's skew to 20 ps. The chip's
 clock tree reaches the ``core_clk`` pin early by the top's insertion delay, as
 the top's timing view gives it at each corner. In the same way the top's trunk
-reaches each bank's clock pin early, by the bank's insertion delay less 40 ps.
+reaches each bank's clock pin early, by the bank's insertion delay less 22 ps.
 The insertion delay in the bank's view is that of its latest register, 248 ps
-at SS, while its input and output port registers are clocked 218 ps and 240 ps
-after the pin on average. The bank's port registers and the top's boundary
-registers must be clocked within 30 ps of each other at SS and at FF, and the
-40 ps centres the first on the second. The length of the trunk along the spine
-therefore costs no budget. An
+at SS, while its port registers are clocked earlier. The bank's port registers
+and the top's boundary registers must be clocked within 30 ps of each other at
+SS and at FF, and the 22 ps centres the first on the second before routing.
+
+Routing moves the banks' clock pins apart, and the bank's internal latency
+follows the slew at its clock pin, so a clock trim follows routing. Both
+levels are read flat with their extracted wires, the buffer that drives each
+bank's clock pin is given every buffer size and threshold flavour in turn at
+SS and at FF, and it keeps the cell with the least boundary skew at the worse
+corner. Only the resized buffers move, and only their nets are routed again.
+On the layout of commit 5c0a5ee this took the worst boundary skew from
+35.6 ps to 27.3 ps at SS and 19.9 ps at FF (``make flat-timing``). The
+length of the trunk along the spine therefore costs no budget. An
 egress register at the east end has 800 - 320 - 24 = 456 ps for its
 clock-to-output time, the output buffer and the short wire to its pin,
 wherever the clock pin lies. The same convention holds for ``fab_clk`` at the
@@ -742,6 +752,6 @@ Count                                              Bank        Top         Desig
 estimate                                           22,000      18,000      194,000
 first synthesis, the planned size                  7,782       22,049      84,305
 present synthesis (1_synth.results.txt)            7,767       23,336      85,472
-placed (place_summary.rpt)                         9,343       35,557      110,301
-routed (final_summary.rpt)                         12,297      45,743      144,119
+placed (place_summary.rpt, commit 5c0a5ee)         9,343       35,877      110,621
+routed (final_summary.rpt, commit 5c0a5ee)         12,297      49,936      148,312
 =================================================  ==========  ==========  ==========
