@@ -31,6 +31,9 @@ R3     effd0b2     top    routed          +2.1    0         +10.7  0         0  
 F2     effd0b2     both   flat timing     +4.2    0         +7.6   n/a       n/a    n/a         flat timing, below
 R4     effd0b2     top    sign-off        met     0         met    0         n/a    6,484       top sign-off, below
 R5     31103b2     top    timing, decks   +5.9    0         +10.2  0         0      6,315       second top layout, below
+R6     7deec5d     bank   sign-off        +8.6    0         +7.3   0         0      2,264       SIGNOFF PASS, below
+T1     5c0a5ee     top    clock trim      +10.2   0         +11.5  0         0      6,315       :doc:`t1_clock_trim`
+F3     5c0a5ee     both   flat timing     +6.2    0         +7.6   n/a       n/a    n/a         :doc:`t1_clock_trim`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -149,7 +152,22 @@ boundary skew reads 35.6 ps at SS and 22.6 ps at FF. Clock lags of 15, 22 and
 30 ps gave 32, 36 and 39 ps, so the top's tree alone cannot close it. A new
 whole run of the top, with --record, is the next step.
 
-7. RTL freeze
+7. Bank clock trim
+==================
+
+Run R6 is the bank's whole sign-off run again, on the bank rebuilt from the
+committed files at the start of a session: SIGNOFF PASS, 28 checks passed,
+with the figures of R2 (its record check compares them with
+``runs/signoff.csv``). The top's sign-off reads this run for its levels check.
+
+Run T1 added a stage between routing and the finish of the top, which sizes
+the buffer that drives each bank's clock pin from a flat measurement of both
+levels at SS and FF, and run F3 timed the result flat. The boundary skew fell
+from 35.6 ps to 27.3 ps at SS and is 19.9 ps at FF, against 30 ps, and every
+path still meets. The record is in :doc:`t1_clock_trim`, and the summary in
+``runs/flat_timing_summary.txt``.
+
+8. RTL freeze
 =============
 
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later
@@ -163,3 +181,4 @@ changes to the RTL need a reason from a report, a review or a failing test.
    r1_bank_signoff
    b1_bench_bridge
    f1_flat_timing
+   t1_clock_trim
