@@ -12,7 +12,8 @@
 # each bank's driver with both levels' extracted wires; here each driver takes
 # the cell with the least boundary skew, the worse of SS and FF. The change is
 # an ECO on the routed database: only the resized drivers move, and only
-# their two nets are routed anew.
+# their two nets are routed anew. Setup and hold are then repaired again on
+# the new clock arrivals, as the routing stage repaired them on the old.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -133,23 +134,74 @@ foreach net [lsort -unique $nets] {
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route \
-  -output_drc $reports/clock_trim_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
-  -verbose 1
+proc route_changes {} {
+  detailed_route \
+    -output_drc $::reports/clock_trim_drc.rpt \
+    -bottom_routing_layer $::bottom_layer \
+    -top_routing_layer $::top_layer \
+    -verbose 1
+}
+route_changes
+
+proc report_slack {report label} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-36s %8.1f ps" "$label, setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $report [format "%-36s %8.1f ps" "$label, hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# Data paths on the new clock arrivals
+# A bank clocked later gives its output paths less time. The routing stage
+# repaired setup on extracted wires to the level's margin before the trim, so
+# the repair is made again on the trimmed clocks, with the same margin, since
+# the sign-off extraction reads the long boundary paths slower than the
+# router's own. Cells that the repair leaves alone stay where they are.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/7_trim_before_repair.spef
+read_spef $level_dir/7_trim_before_repair.spef
+report_slack $report "after the resize"
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set setup_margin 10
+if {[info exists routed_setup_margin]} {
+  set setup_margin $routed_setup_margin
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin -1
+set locked {}
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr repaired
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/clock_trim_legality.rpt
+global_route -end_incremental
+route_changes
 check_antennas -report_file $reports/clock_trim_antenna.rpt
 
 # Timing of the level on its new wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/7_trim.spef
 read_spef $level_dir/7_trim.spef
-foreach corner {SS FF} {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%-24s %8.1f ps" "setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-  puts $report [format "%-24s %8.1f ps" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-puts $report "[dict size $changes] drivers resized"
+report_slack $report "after the repair"
+puts $report "[dict size $changes] drivers resized, $repaired cells added or resized by the repair"
 close $report
 
 save_stage 7_trim
