@@ -34,6 +34,10 @@ R5     31103b2     top    timing, decks   +5.9    0         +10.2  0         0  
 R6     7deec5d     bank   sign-off        +8.6    0         +7.3   0         0      2,264       SIGNOFF PASS, below
 T1     5c0a5ee     top    clock trim      +10.2   0         +11.5  0         0      6,315       :doc:`t1_clock_trim`
 F3     5c0a5ee     both   flat timing     +6.2    0         +7.6   n/a       n/a    n/a         :doc:`t1_clock_trim`
+R7     5c0a5ee     top    sign-off        -3.9    -11.4     +10.2  0         0      6,315       SIGNOFF FAIL, below
+T2     ad2e31d     top    clock trim      +19.9   0         +11.5  0         0      6,317       :doc:`t1_clock_trim`
+F4     ad2e31d     both   flat timing     +14.6   0         +7.6   n/a       n/a    n/a         :doc:`t1_clock_trim`
+R8     ad2e31d     top    sign-off        +4.8    0         +10.2  0         0      6,317       SIGNOFF PASS, below
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -164,8 +168,26 @@ Run T1 added a stage between routing and the finish of the top, which sizes
 the buffer that drives each bank's clock pin from a flat measurement of both
 levels at SS and FF, and run F3 timed the result flat. The boundary skew fell
 from 35.6 ps to 27.3 ps at SS and is 19.9 ps at FF, against 30 ps, and every
-path still meets. The record is in :doc:`t1_clock_trim`, and the summary in
+path still meets. The record is in :doc:`t1_clock_trim`.
+
+Run R7, the top's whole sign-off on T1, ended in SIGNOFF FAIL: setup missed
+by 3.9 ps at SS on 7 paths from bank 0's event outputs to the egress
+registers (11.4 ps in all), where the router's own figure had read +10.2 ps,
+and the record row was stale. Bank 0 is clocked about 10 ps later after the
+trim, and the routing stage had repaired setup on the old arrivals. Run T2
+repairs setup to the level's 20 ps margin and hold again inside the trim
+stage, after the resize (+19.9 ps by the router). Flat timing on it (F4)
+meets every path, setup +14.6 ps at SS and hold +7.6 ps at FF, with the
+boundary skew still 27.3 ps at SS and 19.9 ps at FF; the summary is in
 ``runs/flat_timing_summary.txt``.
+
+Run R8 is the top's whole sign-off on T2, with ``--record``: SIGNOFF PASS,
+29 checks passed, and not applicable frozen, antenna, rebuilt, faults and
+record (the run wrote the figures). Setup is +4.8 ps at SS (bank 0's event
+outputs to the egress registers), hold +10.2 ps at FF, 185.1 mW, VDD drop
+1.44% and VSS 1.34% against 2.0%, and DRC, LVS and levels pass (the bank's
+run R6 on the same GDS). An excerpt is in ``runs/signoff_soria_fh_r8.txt``,
+and the figures are in ``runs/signoff.csv``.
 
 8. RTL freeze
 =============

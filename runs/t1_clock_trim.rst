@@ -2,9 +2,9 @@
 .. t1_clock_trim.rst : bank clock trim after routing, and its flat timing
 .. ============================================================================
 
-###########################################
-T1 and F3: bank clock trim and flat timing
-###########################################
+######################################################
+T1, T2, F3 and F4: bank clock trim and flat timing
+######################################################
 
 Run T1 is the first build of the top with the clock trim stage (commit
 5c0a5ee, ``make finish-top``), and run F3 its flat timing across both levels
@@ -90,3 +90,27 @@ Before the trim, the only handle was the lag at the bank pins given to the
 tree builder. Lags of 15, 22 and 30 ps gave 32, 36 and 39 ps at SS, because
 the builder rebalances the whole tree and the routing then moves the pins
 apart again.
+
+5. Repair after the trim (T2, F4)
+=================================
+
+The top's whole sign-off on T1 (run R7) read setup -3.9 ps at SS on 7 paths
+from bank 0's event outputs to the egress registers, where the router's
+figure had been +10.2 ps: bank 0 is clocked about 10 ps later, and the
+routing stage had repaired setup on the old arrivals. From commit ad2e31d
+the trim stage repairs setup to the level's margin of 20 ps and hold again
+on its own extracted wires, with every unchanged cell locked while the
+repaired ones are legalized; 97 cells were resized by that repair. The
+router then reads +19.9 ps at SS and +11.5 ps of hold at FF, and the flat
+timing (F4):
+
+.. code-block:: text
+
+   func  SS  setup    14.6 ps  hold   31.0 ps  skew  27.3 ps u_bank7  PASS
+   func  FF  setup   209.8 ps  hold    7.6 ps  skew  19.9 ps u_bank7  PASS
+   shift SS  setup  6696.8 ps  hold   31.0 ps  skew  27.3 ps u_bank7  PASS
+   shift FF  setup  7340.0 ps  hold    7.6 ps  skew  19.9 ps u_bank7  PASS
+
+The top's whole sign-off on T2 (run R8) gave SIGNOFF PASS with setup
++4.8 ps at SS, so the sign-off extraction still reads these boundary paths
+about 15 ps slower than the router's own.

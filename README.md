@@ -12,19 +12,17 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
 ![Routed top level: eight banks around the spine](runs/soria_fh_final.png)
 
-**Status: not signed off.** Both levels reach routed GDS at full size. The
-bank's whole sign-off run gives SIGNOFF PASS (commit b0a32b5). The top's whole
-run (commit effd0b2) passes timing in both modes at every corner, clocks,
-power, grid, macros, levels and goals, and ends in SIGNOFF FAIL on the static
-IR drop, on LVS and DRC of a GDS that a fault of the merge had misplaced, and
-on missing structure and crossing entries. All are mended: on the second top
-layout (run R5) the timing, layout and deck groups pass, with a VDD drop of
-1.44%, and the entries pass their checks. A new whole run of the top has not
-been made yet. The project's flat
-timing across both levels meets every path, and misses the 30 ps agreement of
-boundary clocks at SS. Every open item stands in `signoff/pending`. The RTL is
-frozen at commit d5a3c86. Figures below come from the runs named in the table,
-recorded in `runs/`.
+**Status: both levels signed off.** Both levels reach routed GDS at full
+size. The bank's whole sign-off run gives SIGNOFF PASS (run R6, on the same
+GDS as R2, commit b0a32b5's figures), and the top's whole run gives SIGNOFF
+PASS with 29 checks passed (run R8, commit ad2e31d), both recorded in
+`runs/signoff.csv`. The project's flat timing across both levels meets every
+path and holds the boundary clocks of the two levels within 27.3 ps at SS and
+19.9 ps at FF, after a clock trim stage that sizes each bank's clock driver on
+the routed top. The project's own target checks pass. One item stands in
+`signoff/pending`: the locked planned sizes, which are twice the requirements'
+estimates. The RTL is frozen at commit d5a3c86. Figures below come from the
+runs named in the table, recorded in `runs/`.
 
 ## Targets and results
 
@@ -33,18 +31,18 @@ run that measured it (see the run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top +5.9 ps; flat +16.2 ps | sign-off R2, R5; `make flat-timing` |
-| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top +10.2 ps; flat +7.6 ps | sign-off R2, R5; `make flat-timing` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top +4.8 ps; flat +14.6 ps | sign-off R6, R8; `make flat-timing` (F4) |
+| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top +10.2 ps; flat +7.6 ps | sign-off R6, R8; `make flat-timing` (F4) |
 | Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
 | Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` |
-| Partition utilization | 54% | 54.0% at floorplan, 55.1% routed | `make check-targets` |
+| Partition utilization | 54% | 54.0% at floorplan, 55.2% routed | `make check-targets` (T2) |
 | Channels between banks | <= 10 um | 9.936 um | `make check-targets` |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 1.5%, top 20.0% | `make check-targets` |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 1.44%, VSS 1.34% | sign-off `ir` (R2, R5) |
-| Boundary registers across levels | within 30 ps | 35.6 ps at SS (open), 22.6 ps at FF | `make flat-timing` on R5 |
+| SLVT share | <= 28% per level | bank 1.5%, top 20.1% | `make check-targets` (T2) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 1.44%, VSS 1.34% | sign-off `ir` (R6, R8) |
+| Boundary registers across levels | within 30 ps | 27.3 ps at SS, 19.9 ps at FF | `make flat-timing` (F4) |
 | Scan | 37 chains at the top | 37 chains flushed, 0 bits wrong | `make scan-sim-top` |
 
 ## Build and test
@@ -58,7 +56,9 @@ and four-state checks. It ends with a line `checks: N passed, M failed`.
 `make signoff` rebuilds both levels from the RTL to GDS and timing views and
 runs the sign-off command on the bank and then on the top, followed by the
 flat timing across both levels and the project's own target checks.
-`make layout` stops after the GDS.
+`make layout` stops after the GDS. The top's layout has a clock trim stage
+between routing and the finish (`make trim-top`), which reads both levels
+flat and sizes the buffer at each bank's clock pin (see `runs/t1_clock_trim.rst`).
 
 The build needs the `signoff` command on the path, the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`
