@@ -189,7 +189,16 @@ outputs to the egress registers), hold +10.2 ps at FF, 185.1 mW, VDD drop
 run R6 on the same GDS). An excerpt is in ``runs/signoff_soria_fh_r8.txt``,
 and the figures are in ``runs/signoff.csv``.
 
-8. RTL freeze
+8. Release run
+==============
+
+``make signoff`` in a clean clone of commit 219fffb (layout built there from
+commit ad2e31d's files, identical DEF and netlists) ran both whole sign-offs
+and the project's checks: ``checks: 8 passed, 0 failed``. The bank gave
+SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed, record within
+2% of ``runs/signoff.csv``); lock is not applicable outside the workspace.
+
+9. RTL freeze
 =============
 
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later
