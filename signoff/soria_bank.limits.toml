@@ -1,7 +1,7 @@
 # Soria-FH lookup bank partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 16000
 
 [limits]
 ir_drop_pct = 1.0
@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# outline at RTL freeze: 114.48 x 126.63 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14500

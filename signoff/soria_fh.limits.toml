@@ -65,3 +65,8 @@ max = 18
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 557.28 x 348.30 um, 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 194200
