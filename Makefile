@@ -85,6 +85,36 @@ flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
 	  $(TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$*/flat.log 2>&1 \
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(FLAT_DIR)/$*/flat.log | head -20; exit 1; }
 
+# Clock-tree slew of both levels
+# One session for each level, mode and corner, on the final netlist and
+# wires, against the SDC's clock-path limit. SLEW_LIMIT replaces that limit
+# for a trial.
+.PHONY: check-clock-slew
+
+SLEW_DIR      ?= $(BUILD)/clock_slew
+SLEW_SESSIONS ?= $(foreach level,$(BANK) $(TOP),$(foreach mode,func shift,$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
+SLEW_LIMIT    ?=
+
+check-clock-slew:
+	@mkdir -p $(SLEW_DIR)
+	@rm -f $(SLEW_SESSIONS:%=$(SLEW_DIR)/%/summary.line)
+	@$(MAKE) --no-print-directory -k -j 4 $(SLEW_SESSIONS:%=clock-slew-%); status=$$?; \
+	  for session in $(SLEW_SESSIONS); do \
+	    cat $(SLEW_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(SLEW_DIR)/$$session/slew.log"; \
+	  done >$(SLEW_DIR)/summary.txt; \
+	  cat $(SLEW_DIR)/summary.txt; exit $$status
+
+slew_word = $(word $(2),$(subst -, ,$(1)))
+
+clock-slew-%: scripts/check_clock_slew.tcl flow/corners.tcl
+	@mkdir -p $(SLEW_DIR)/$*
+	@SLEW_LEVEL=$(call slew_word,$*,1) SLEW_MODE=$(call slew_word,$*,2) SLEW_CORNER=$(call slew_word,$*,3) \
+	  SLEW_SDC=constraints/$(call slew_word,$*,1).$(call slew_word,$*,2).sdc SLEW_DIR=$(SLEW_DIR)/$* SLEW_LIMIT=$(SLEW_LIMIT) \
+	  SLEW_NETLIST=$(BUILD)/$(call slew_word,$*,1)/6_final.v SLEW_SPEF=$(BUILD)/$(call slew_word,$*,1)/6_final.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter $(TOP)-%,$*),BLOCK_LEFS=$(BANK_LEF) BLOCK_LIBS=$(BANK_LIB)) \
+	  $(TIMER) -no_init -no_splash -threads 1 -exit scripts/check_clock_slew.tcl >$(SLEW_DIR)/$*/slew.log 2>&1 \
+	  || { grep -A 10 -e '^Error' -e '^\[ERROR' $(SLEW_DIR)/$*/slew.log | head -10; exit 1; }
+
 # Targets that sign-off does not measure, on the final layouts
 .PHONY: check-targets
 
@@ -118,6 +148,7 @@ signoff: layout
 	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8" \
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
+	  clock-slew     "$(MAKE) check-clock-slew" \
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \

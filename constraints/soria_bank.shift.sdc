@@ -22,6 +22,13 @@ if {![info exists ::env(SORIA_SDC_VIEWS)]} {
 }
 set_load 4 [all_outputs]
 
+# Design rules
+# Data slew stays inside the SRAM view's tables, which end at 227 ps. The
+# clock limit holds the tree at SS to the typical-corner clock slew bar.
+set_max_transition 227 [current_design]
+set_max_transition -clock_path 90 [all_clocks]
+set_max_fanout 32 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -635,6 +635,36 @@ nets. Hold is also checked at FF. SRAM instances carry a 10% derate because
 their Liberty view is typical only. The uncertainties are those of the clock
 table. SLVT cells are at most 28% of the cells at each level.
 
+Design rules
+------------
+
+Both levels and both modes state the same three design rules in their SDC.
+The kit's Liberty sets none that bind, since its simple gates allow 4,000 ps
+of transition, and it gives no fanout limit. The table gives each rule and
+where its value comes from.
+
+=======================  =======  ====================================================
+Rule                     Value    Derivation
+=======================  =======  ====================================================
+data transition          227 ps   end of the SRAM view's input slew tables (9 to
+                                  227 ps); the cells' tables end at 320 ps
+clock-path transition    90 ps    sign-off's 60 ps clock-pin bar at TT, times 1.5,
+                                  the ratio of SS to TT output transition in the
+                                  clock buffers' tables (BUFx12f: 35.3 and 23.3 ps
+                                  at 23 fF)
+fanout                   32       32 loads of about 1 fF each (0.45 to 0.6 fF of pin
+                                  and about 0.5 fF of wire) bring a BUFx2 output
+                                  to about 230 ps at SS (7.2 ps per fF), the data
+                                  limit
+=======================  =======  ====================================================
+
+Repair in the layout flow holds the data and fanout rules. The tree builder
+takes the clock-path limit as its slew target at SS, and the flow's own clock
+wires (the SRAM clock buffers of the bank) aim at four fifths of it, 72 ps,
+with routing still to come. ``make check-clock-slew`` reads the slew at every
+pin of each level's clock network on the final netlist and wires, at SS and FF
+in both modes, and fails where one is over the SDC's limit.
+
 Clock budget
 ------------
 

@@ -43,6 +43,11 @@ source flow/$level/settings.tcl
 # edge flops have no use here.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 
+# Clock slew aim
+# Four fifths of the SDC's clock-path limit of 90 ps at SS, for the clock
+# wires that the flow adds beside the tree builder's.
+set clock_slew_aim 72
+
 proc read_views {} {
   foreach library $::libraries {
     read_liberty $library

@@ -50,6 +50,35 @@ if {[info exists block_clock_pins]} {
 # Register tree, with its skew bounded by the router's hook
 source tools/hooks/clock_tree.tcl
 
+# One driver for each hardened block's clock pin
+# The clock trim after routing resizes the buffer that drives each bank's
+# clock pin, so that buffer must drive no other pin. Where the tree builder
+# gave two banks one buffer, the later bank gets a copy of it on the same
+# input net.
+if {[info exists block_clock_pins]} {
+  foreach pin [lsort -dictionary [lmap pin [get_pins $block_clock_pins] {get_full_name $pin}]] {
+    set iterm  [$block findITerm $pin]
+    set net    [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set loads  [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 || [lindex [lsort -dictionary [lmap load $loads {[$load getInst] getName}]] 0] eq [[$iterm getInst] getName]} {
+      continue
+    }
+    set name  [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    set copy  [odb::dbInst_create $block [$driver getMaster] ${name}_clock_driver]
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [$driver getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -74,11 +103,15 @@ while {[llength $pending] > 0} {
 # Each SRAM gets a buffer beside its clock pin, fed from the tree net that
 # brings the pin closest to the registers' mean arrival. Tree nets whose
 # drivers switch 10 to 120 ps ahead of the mean leave room for the wire and
-# the buffer, and the sixteen of them nearest the pin are tried.
+# the buffer, and the sixteen of them nearest the pin are tried. A net whose
+# wire to the buffer would pass the tree's slew aim at SS is left out, since
+# routing adds some 20% to the estimate.
 set target      [get_property [lindex [at_mean_arrival core_clk] end] arrival_max_rise]
+set slew_aim    $clock_slew_aim
 set sram_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
+set feed_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 set report      [open $reports/cts_sram_clocks.rpt w]
-puts $report [format "%-40s %-32s %9s %9s" sram "tree net" "arrival" "mean"]
+puts $report [format "%-40s %-32s %-8s %9s %9s %9s" sram "tree net" layout arrival mean slew]
 foreach pin $sram_clocks {
   set sram [$pin getInst]
   set name [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} [$sram getName] ""] _]
@@ -91,7 +124,9 @@ foreach pin $sram_clocks {
   $pin connect $net
   set box  [$sram getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 2.0]}] $y
+  set bx [expr {$x + $side * [ord::microns_to_dbu 2.0]}]
+  set by $y
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
 
   set ranked {}
@@ -107,22 +142,65 @@ foreach pin $sram_clocks {
     lassign [$driver getAvgXY] found dx dy
     lappend ranked [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
   }
+  # A feed buffer halfway along the wire keeps both edges sharp where the
+  # nearest tree nets lie far from the pin.
+  set feed     [odb::dbInst_create $block $feed_buffer ${name}_clock_feed]
+  set feed_net [odb::dbNet_create $block ${name}_clock_in]
+  $feed_net setSigType CLOCK
+  $feed setPlacementStatus PLACED
+  [$feed findITerm Y] connect $feed_net
+
   set best ""
   foreach entry [lrange [lsort -integer -index 1 $ranked] 0 15] {
     set candidate [lindex $entry 0]
-    [$buffer findITerm A] connect $candidate
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
-    set gap [expr {abs($arrival - $target)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $candidate
-      set best_gap $gap
-      set best_arrival $arrival
+    lassign [[$candidate getFirstOutput] getAvgXY] found dx dy
+    set half [list [expr {round(($bx + $dx) / 2.0)}] [expr {round(($by + $dy) / 2.0)}]]
+    foreach layout {beside halfway fed} {
+      if {$layout eq "fed"} {
+        $buffer setLocation $bx $by
+        $feed setLocation {*}$half
+        [$feed findITerm A] connect $candidate
+        [$buffer findITerm A] connect $feed_net
+      } else {
+        $buffer setLocation {*}[expr {$layout eq "beside" ? [list $bx $by] : $half}]
+        [$buffer findITerm A] connect $candidate
+      }
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+      set slew [expr {max([get_property [get_pins [$buffer getName]/A] slew_max], [get_property [get_pins [$sram getName]/clk] slew_max])}]
+      if {$layout eq "fed"} {
+        set slew [expr {max($slew, [get_property [get_pins [$feed getName]/A] slew_max])}]
+      }
+      set gap [expr {abs($arrival - $target)}]
+      if {$slew <= $slew_aim && ($best eq "" || $gap < $best_gap)} {
+        set best $candidate
+        set best_layout $layout
+        set best_half $half
+        set best_gap $gap
+        set best_arrival $arrival
+        set best_slew $slew
+      }
+      [$buffer findITerm A] disconnect
+      [$feed findITerm A] disconnect
     }
-    [$buffer findITerm A] disconnect
   }
-  [$buffer findITerm A] connect $best
-  puts $report [format "%-40s %-32s %9.1f %9.1f" [$sram getName] [$best getName] $best_arrival $target]
+  if {$best eq ""} {
+    error "cts: no tree net reaches [$sram getName] within the slew aim of $slew_aim ps"
+  }
+  switch $best_layout {
+    beside  { $buffer setLocation $bx $by }
+    halfway { $buffer setLocation {*}$best_half }
+    fed     { $buffer setLocation $bx $by; $feed setLocation {*}$best_half }
+  }
+  if {$best_layout eq "fed"} {
+    [$feed findITerm A] connect $best
+    [$buffer findITerm A] connect $feed_net
+  } else {
+    [$buffer findITerm A] connect $best
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+  }
+  puts $report [format "%-40s %-32s %-8s %9.1f %9.1f %9.1f" [$sram getName] [$best getName] $best_layout $best_arrival $target $best_slew]
 }
 close $report
 detailed_placement

@@ -49,6 +49,12 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the bank has no reset synchronizer to bypass; the pin keeps the master's test port list equal to the top's"
 
+# Design rules
+# The SDC must state the same data slew and fanout limits.
+[timing]
+max_slew_ns = 0.227
+max_fanout  = 32
+
 # Port budgets
 # Setup shares of the period from the specification's budget table; hold from
 # the closest placement (top register up to 30 ps early, fastest flop output).

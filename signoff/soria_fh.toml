@@ -89,6 +89,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
+# Design rules
+# The SDC must state the same data slew and fanout limits.
+[timing]
+max_slew_ns = 0.227
+max_fanout  = 32
+
 # Port budgets
 # Ports outside the specification's lane and bus budgets (resets, test and
 # scan pins) get 20% of the period outside the block.
