@@ -154,11 +154,9 @@ proc report_slack {report label} {
 # Data paths on the new clock arrivals
 # A bank clocked later gives its output paths less time. The routing stage
 # repaired setup on extracted wires to the level's margin before the trim, so
-# the repair is made again on the trimmed clocks, with the same margin, since
-# the sign-off extraction reads the long boundary paths slower than the
-# router's own. Cells that the repair leaves alone stay where they are.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/7_trim_before_repair.spef
+# the repair is made again on the trimmed clocks, with the same margin. Cells
+# that the repair leaves alone stay where they are.
+extract_spef $level_dir/7_trim_before_repair.spef
 read_spef $level_dir/7_trim_before_repair.spef
 report_slack $report "after the resize"
 
@@ -197,8 +195,7 @@ route_changes
 check_antennas -report_file $reports/clock_trim_antenna.rpt
 
 # Timing of the level on its new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/7_trim.spef
+extract_spef $level_dir/7_trim.spef
 read_spef $level_dir/7_trim.spef
 report_slack $report "after the repair"
 puts $report "[dict size $changes] drivers resized, $repaired cells added or resized by the repair"

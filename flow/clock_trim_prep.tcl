@@ -14,8 +14,7 @@ read_db $level_dir/7_route.odb
 set block [ord::get_db_block]
 
 write_verilog $level_dir/7_route.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/7_route.spef
+extract_spef $level_dir/7_route.spef
 
 set out [open $reports/clock_trim_drivers.txt w]
 set banks {}

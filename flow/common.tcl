@@ -69,6 +69,26 @@ proc open_stage {name} {
   read_constraints
 }
 
+# Extracted wires of the loaded layout
+# The router's own extraction spreads a wire's coupling along its length,
+# where OpenRCX puts each segment's coupling on its far node. Long coupled
+# wires then read up to 17 ps faster per path at SS than at sign-off, so
+# OpenROAD extracts a DEF of the layout instead.
+proc extract_spef {spef {def ""}} {
+  set name [file tail [file rootname $spef]]
+  set written [expr {$def eq ""}]
+  if {$written} {
+    set def [file rootname $spef].extract.def
+    write_def $def
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    $::env(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+    > $::level_dir/logs/extract_$name.log 2>@1
+  if {$written} {
+    file delete $def
+  }
+}
+
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
   write_def $::level_dir/$name.def

@@ -29,14 +29,13 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose -report_file_name $reports/final_legality.rpt
 
-# Final database, written before extraction, which drops the router's patches
+# Final database and netlist
 save_stage 8_finish
 write_def $level_dir/6_final.def
 write_verilog $level_dir/6_final.v
 
 # Timing on extracted wires at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/6_final.spef
+extract_spef $level_dir/6_final.spef $level_dir/6_final.def
 read_spef $level_dir/6_final.spef
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/final_setup.rpt

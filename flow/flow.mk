@@ -21,11 +21,11 @@ BANK_ABSTRACT_LIB := $(BANK_DIR)/soria_bank_slow.lib
 
 flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
 
-flow_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(call flow_sdc,$(1))
+flow_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(call flow_sdc,$(1)) OPENROAD=$(OPENROAD)
 
 # One layout stage: level, stage, script, further inputs, block views
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(5)
+$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/extract.tcl flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(5)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$(call flow_env,$(1)) BLOCK_LEFS="$(filter %.lef,$(5))" BLOCK_LIBS="$(filter %.lib,$(5))" \
 	  $(PNR) -no_init -no_splash -threads 4 -exit $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
@@ -57,7 +57,7 @@ $(eval $(call layout_stage,soria_fh,7_route,flow/route.tcl,$(TOP_DIR)/6_cts.odb 
 # measurement of each bank's clock driver at SS and at FF, then the ECO
 TRIM_READS := $(TOP_DIR)/7_route.v $(TOP_DIR)/7_route.spef $(TOP_DIR)/reports/clock_trim_drivers.txt
 
-$(TRIM_READS) &: $(TOP_DIR)/7_route.odb flow/clock_trim_prep.tcl flow/common.tcl flow/soria_fh/settings.tcl
+$(TRIM_READS) &: $(TOP_DIR)/7_route.odb flow/clock_trim_prep.tcl flow/common.tcl flow/extract.tcl flow/soria_fh/settings.tcl
 	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
 	  $(PNR) -no_init -no_splash -threads 4 -exit flow/clock_trim_prep.tcl >$(TOP_DIR)/logs/clock_trim_prep.log 2>&1 \
 	  || { tail -40 $(TOP_DIR)/logs/clock_trim_prep.log; exit 1; }
@@ -112,9 +112,9 @@ $(BUILD)/%/reports/final.png: $(BUILD)/%/6_final.def flow/image.tcl
 # Bank views for the top, one corner a session, from constraints without the
 # port drivers
 define bank_view
-$(BANK_VIEWS)/soria_bank_$(2).lib $(3) &: $(BANK_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl constraints/soria_bank.func.sdc
+$(BANK_VIEWS)/soria_bank_$(2).lib $(3) &: $(BANK_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl flow/extract.tcl constraints/soria_bank.func.sdc
 	@mkdir -p $(BANK_VIEWS)
-	LEVEL=soria_bank LEVEL_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_bank.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) \
+	LEVEL=soria_bank LEVEL_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_bank.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) OPENROAD=$(OPENROAD) \
 	  $(PNR) -no_init -no_splash -threads 4 -exit flow/views.tcl >$(BANK_DIR)/logs/views_$(2).log 2>&1 \
 	  || { tail -40 $(BANK_DIR)/logs/views_$(2).log; exit 1; }
 endef
@@ -127,9 +127,9 @@ $(eval $(call bank_view,FF,fast,))
 TOP_VIEWS := $(TOP_DIR)/views
 
 define top_view
-$(TOP_VIEWS)/soria_fh_$(2).lib $(3) &: $(TOP_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl constraints/soria_fh.func.sdc $(BANK_LEF) $(BANK_LIB)
+$(TOP_VIEWS)/soria_fh_$(2).lib $(3) &: $(TOP_DIR)/8_finish.odb flow/views.tcl flow/corners.tcl flow/common.tcl flow/extract.tcl constraints/soria_fh.func.sdc $(BANK_LEF) $(BANK_LIB)
 	@mkdir -p $(TOP_VIEWS)
-	LEVEL=soria_fh LEVEL_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_fh.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) \
+	LEVEL=soria_fh LEVEL_DIR=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_fh.func.sdc SORIA_SDC_VIEWS=1 CORNER=$(1) OPENROAD=$(OPENROAD) \
 	  BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
 	  $(PNR) -no_init -no_splash -threads 4 -exit flow/views.tcl >$(TOP_DIR)/logs/views_$(2).log 2>&1 \
 	  || { tail -40 $(TOP_DIR)/logs/views_$(2).log; exit 1; }

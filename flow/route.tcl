@@ -58,8 +58,7 @@ detailed_route \
 # narrowly, which it would otherwise pad by the hundred. Setup is mended first
 # on the same wires, to 10 ps or the level's own margin, since the slack given
 # back for power leaves the long boundary paths with little to spare.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/route_extracted.spef
+extract_spef $level_dir/route_extracted.spef
 read_spef $level_dir/route_extracted.spef
 tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
 set setup_margin 10

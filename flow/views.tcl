@@ -16,8 +16,7 @@ file mkdir $views
 set ::clock_tree_built 1
 open_corner_stage 8_finish [list $corner]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${level}_$suffix.spef
+extract_spef $views/${level}_$suffix.spef
 read_spef $views/${level}_$suffix.spef
 
 write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib
