@@ -2,7 +2,7 @@
 # equiv.mk : eqcheck of the netlists against the RTL
 # =============================================================================
 
-.PHONY: equiv equiv-bank-synth equiv-bank-place equiv-top-synth equiv-top-place
+.PHONY: equiv equiv-bank-synth equiv-bank-place equiv-top-synth equiv-top-place equiv-top-final
 
 # eqcheck refuses a path through a symbolic link, so it runs in the real
 # folder behind build/, with its inputs one folder below.
@@ -39,6 +39,7 @@ EQUIV_BANK_SYNTH_NETLIST ?= $(BUILD)/soria_bank/1_synth.v
 EQUIV_BANK_PLACE_NETLIST ?= $(EQUIV_DIR)/equiv-bank-place/5_place.v
 EQUIV_TOP_SYNTH_NETLIST  ?= $(BUILD)/soria_fh/1_synth.v
 EQUIV_TOP_PLACE_NETLIST  ?= $(EQUIV_DIR)/equiv-top-place/5_place.v
+EQUIV_TOP_FINAL_NETLIST  ?= $(EQUIV_DIR)/equiv-top-final/6_final.v
 
 # Placed netlist: target, level
 define equiv_placed
@@ -52,17 +53,30 @@ endef
 $(eval $(call equiv_placed,equiv-bank-place,soria_bank))
 $(eval $(call equiv_placed,equiv-top-place,soria_fh))
 
+# Final netlist without its fill and tap cells
+# They have no pins and no timing view, and make up 2,158,073 of the top's
+# 2,208,017 instances. Only instances with an empty pin list are dropped.
+$(EQUIV_DIR)/equiv-top-final/6_final.v: $(BUILD)/soria_fh/6_final.v
+	mkdir -p $(@D)
+	grep -v -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $< >$@
+
 # Job file values
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 equiv_comma := ,
 equiv_yaml_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach item,$(1),'$(item)')))
 
+# Registers proved by name
+# A job that names a list here brings each listed register out on an output
+# of both copies, and fails unless the report shows it compared.
+EQUIV_OBSERVE_equiv-top-final := tools/equiv/soria_fh.observe
+
 # One check: target, level, netlist
 # The reference is the RTL with the scan outputs taken off, since the chains
 # are stitched after synthesis; the copy of the netlist loses them too.
 define equiv_check
-$(1): $(3) $(BUILD)/$(2)/1_synth.v tools/equiv/$(2).yaml.in tools/equiv/remove_port.tcl $(EQUIV_RTL_$(2))
+$(1): $(3) $(BUILD)/$(2)/1_synth.v tools/equiv/$(2).yaml.in tools/equiv/remove_port.tcl $(EQUIV_RTL_$(2)) \
+  $(if $(EQUIV_OBSERVE_$(1)),$(EQUIV_OBSERVE_$(1)) tools/equiv/observe.tcl tools/equiv/check_observed.tcl)
 	rm -rf $(EQUIV_DIR)/$(1)/in
 	mkdir -p $(EQUIV_DIR)/$(1)/in
 
@@ -73,6 +87,8 @@ $(1): $(3) $(BUILD)/$(2)/1_synth.v tools/equiv/$(2).yaml.in tools/equiv/remove_p
 
 	tclsh tools/equiv/remove_port.tcl $(2) $(3) $(EQUIV_DIR)/$(1)/in/netlist.v scan_out
 	cp -r $(BUILD)/$(2)/1_synth.hints $(EQUIV_DIR)/$(1)/in/hints
+	$(if $(EQUIV_OBSERVE_$(1)),tclsh tools/equiv/observe.tcl reference $(2) $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_DIR)/$(1)/in/ref.v $(EQUIV_OBSERVE_$(1)))
+	$(if $(EQUIV_OBSERVE_$(1)),tclsh tools/equiv/observe.tcl netlist $(2) $(EQUIV_DIR)/$(1)/in/netlist.v $(EQUIV_DIR)/$(1)/in/netlist.v $(EQUIV_OBSERVE_$(1)))
 
 	@{ echo "# Generated from tools/equiv/$(2).yaml.in by tools/equiv.mk"; \
 	  sed -e "s|@LIBERTY_FILES@|$(call equiv_yaml_list,$(EQUIV_LIBS_$(2)))|" \
@@ -81,11 +97,13 @@ $(1): $(3) $(BUILD)/$(2)/1_synth.v tools/equiv/$(2).yaml.in tools/equiv/remove_p
 
 	cd $(EQUIV_DIR)/$(1) && $(EQUIV) --config job.yaml >equiv.out 2>&1; \
 	  status=$$$$?; grep -h -o 'Verdict: .*' $(EQUIV_DIR)/$(1)/equiv.out; exit $$$$status
+	$(if $(EQUIV_OBSERVE_$(1)),tclsh tools/equiv/check_observed.tcl $(EQUIV_DIR)/$(1) $(2) $(EQUIV_OBSERVE_$(1)))
 endef
 
 $(eval $(call equiv_check,equiv-bank-synth,soria_bank,$(EQUIV_BANK_SYNTH_NETLIST)))
 $(eval $(call equiv_check,equiv-bank-place,soria_bank,$(EQUIV_BANK_PLACE_NETLIST)))
 $(eval $(call equiv_check,equiv-top-synth,soria_fh,$(EQUIV_TOP_SYNTH_NETLIST)))
 $(eval $(call equiv_check,equiv-top-place,soria_fh,$(EQUIV_TOP_PLACE_NETLIST)))
+$(eval $(call equiv_check,equiv-top-final,soria_fh,$(EQUIV_TOP_FINAL_NETLIST)))
 
-equiv: equiv-bank-synth equiv-bank-place equiv-top-synth equiv-top-place
+equiv: equiv-bank-synth equiv-bank-place equiv-top-synth equiv-top-place equiv-top-final
