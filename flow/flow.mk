@@ -109,6 +109,16 @@ $(BUILD)/%/reports/final.png: $(BUILD)/%/6_final.def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(BUILD)/$*/logs/final_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/final_image.log; exit 1; }
 
+# Small picture of a final layout for the README, kept in runs/
+PICTURE_WIDTH ?= 1200
+
+runs/%_final_small.png: $(BUILD)/%/6_final.def flow/image.tcl
+	@mkdir -p $(BUILD)/$*/logs
+	LEVEL=$* LEVEL_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_STAGE=6_final \
+	  IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_FILE=$@ BLOCK_LEFS="$(if $(filter soria_fh,$*),$(BANK_LEF))" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(BUILD)/$*/logs/small_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/small_image.log; exit 1; }
+
 # Bank views for the top, one corner a session, from constraints without the
 # port drivers
 define bank_view
@@ -165,6 +175,10 @@ finish-top:     $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/final.png
 views-top:      $(TOP_VIEWS)/soria_fh.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/soria_fh_$(corner).lib)
 
 place: place-bank place-top
+
+.PHONY: picture
+
+picture: runs/soria_fh_final_small.png
 
 # Placed-design gate: constraints that match nothing, timing set-up, macros, supplies
 .PHONY: check-place-bank check-place-top

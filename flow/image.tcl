@@ -16,4 +16,18 @@ foreach view $::env(BLOCK_LEFS) {
 }
 read_def $level_dir/$stage.def
 
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} $level_dir/reports/[regsub {^\d+_} $stage ""].png
+# Scale and file
+# A width in pixels gives the small picture for the README, otherwise the
+# report's picture is drawn at 0.15 um a pixel.
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set scale [list -width $::env(IMAGE_WIDTH)]
+} else {
+  set scale [list -resolution 0.15]
+}
+if {[info exists ::env(IMAGE_FILE)]} {
+  set picture $::env(IMAGE_FILE)
+} else {
+  set picture $level_dir/reports/[regsub {^\d+_} $stage ""].png
+}
+
+save_image {*}$scale -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
