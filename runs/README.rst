@@ -204,6 +204,14 @@ SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed, record within
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later
 changes to the RTL need a reason from a report, a review or a failing test.
 
+10. Layout picture
+==================
+
+The picture at the head of the README, ``runs/soria_fh_final_small.png``, is
+written by ``make picture`` from the top's final DEF, 1,200 pixels wide. The
+committed picture shows the layout of run T2 (commit ad2e31d), which run R8
+signed off.
+
 .. toctree::
    :hidden:
 

@@ -10,7 +10,7 @@ the ways, rescales the price and emits a 112-bit series event on its own lane
 at the east edge, 10 cycles after the record was taken, from every bank. Table
 writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
-![Routed top level: eight banks around the spine](runs/soria_fh_final.png)
+![Routed top level of run R8 (commit ad2e31d): eight banks around the spine](runs/soria_fh_final_small.png)
 
 **Status: both levels signed off.** Both levels reach routed GDS at full
 size. The bank's whole sign-off run gives SIGNOFF PASS (run R6, on the same
