@@ -2,11 +2,11 @@
 Soria-FH design review
 ######################
 
-Before design work the plan was reviewed by engineers who had no part in it.
-They worked concrete cases through it and reported only faults they could
-show. Findings R1 to R11 come from the first review and S1 to S5 from a second
-one. Each was settled in the plan or in the specification, and each is covered
-by a test or run.
+The plan was reviewed before design work, against the requirements alone.
+Concrete cases were worked through it step by step, and only faults that a
+failing case could show were reported. Findings R1 to R11 come from the
+first review and S1 to S5 from a second one. Each was settled in the plan or
+in the specification, and each is covered by a test or run.
 
 Testbench runs are named by their plusargs (``test=NAME``). The top-level
 testbench has twelve runs, ``smoke``, ``categories``, ``ways``,
