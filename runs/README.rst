@@ -69,14 +69,14 @@ An excerpt of its report is in ``runs/signoff_soria_bank.txt``.
 4. Routed top and flat timing
 =============================
 
-Run R3 routed the top on the routed bank's views, with the tree reaching each
-bank's clock pin early by its insertion delay less 30 ps. The flow's own
-report gives setup +2.1 ps at SS and hold +10.7 ps at FF, no overflow at
-global routing and no router violation, 51,305 cells of which 15.7% are SLVT,
-after repair gave slack back for power (23.0% before).
+Run R3 (commit effd0b2) routed the top on the routed bank's views, with the
+tree reaching each bank's clock pin early by its insertion delay less 30 ps.
+The flow's own report gives setup +2.1 ps at SS and hold +10.7 ps at FF, no
+overflow at global routing and no router violation, 51,305 cells of which
+15.7% are SLVT, after repair gave slack back for power (23.0% before).
 
-Run F2 timed R3 flat with all eight banks, after the functional false paths
-of run F1. Every path meets in both modes at SS and FF:
+Run F2 (commit effd0b2) timed R3 flat with all eight banks, after the
+functional false paths of run F1. Every path meets in both modes at SS and FF:
 
 .. code-block:: text
 

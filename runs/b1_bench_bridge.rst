@@ -6,8 +6,8 @@
 B1: testbench against the bridge
 #################################
 
-The first runs of the top-level testbench found two faults in the AHB bridge,
-both against the interface specification.
+Run B1, the first runs of the top-level testbench (commit 211ac1c), found two
+faults in the AHB bridge, both against the interface specification.
 
 Every run failed its first read of a fabric-side register:
 

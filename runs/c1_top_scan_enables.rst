@@ -6,9 +6,9 @@
 C1: clock gates that stopped the top's chains
 ###############################################
 
-The first scan shift simulation of the placed top flushed a pattern and
-walking bits through all 37 chains, with the placed bank netlist in every
-bank. The 32 bank chains passed. The top's own chains failed:
+Run C1 (commit 1985771), the first scan shift simulation of the placed top,
+flushed a pattern and walking bits through all 37 chains, with the placed bank
+netlist in every bank. The 32 bank chains passed. The top's own chains failed:
 
 .. code-block:: text
 

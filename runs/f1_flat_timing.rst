@@ -6,8 +6,8 @@
 F1: flat timing across both levels
 ########################################
 
-Run F1 timed the routed top with all eight routed banks flat, with each
-level's extracted parasitics, in both modes at SS and FF.
+Run F1 (commit 211ac1c) timed the routed top with all eight routed banks flat,
+with each level's extracted parasitics, in both modes at SS and FF.
 
 =====  ======  =========  =========  ==========  =========  ===========
 Mode   Corner  Setup WNS  Setup TNS  Violations  Hold WNS   Worst skew

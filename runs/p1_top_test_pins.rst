@@ -6,9 +6,9 @@
 P1 and P2: placement and test pins
 ##################################
 
-Run P1 placed both levels on their floorplans at full size. The bank met
-800 ps at SS with its flow SDC. The top missed by 252.4 ps with a TNS of
--180,533 ps, and every failing endpoint started at ``scan_en`` or
+Run P1 (commit 8832ae0) placed both levels on their floorplans at full size.
+The bank met 800 ps at SS with its flow SDC. The top missed by 252.4 ps with a
+TNS of -180,533 ps, and every failing endpoint started at ``scan_en`` or
 ``test_mode``:
 
 .. code-block:: text
@@ -24,8 +24,8 @@ to core crossing, which left about 325 ps for a buffer tree across the whole
 die. Repair spent its effort there, and the real paths were left at -111 ps.
 
 Fix. The flow SDC now times only hold from the test pins and the scan inputs.
-Their setup is judged at sign-off, in the shift mode at 10 ns, where the
-paths have over 6 ns of slack. Run P2 placed the top again:
+Their setup is judged at sign-off, in the shift mode at 10 ns, where the paths
+have over 6 ns of slack. Run P2 (commit 1985771) placed the top again:
 
 =====================  ========  =======
 Figure                 P1        P2

@@ -6,9 +6,10 @@
 R1: first routed bank through sign-off
 #######################################
 
-Run R1 took the bank from placement through the clock tree, routing and fill
-to a merged GDS and its timing views, and ran the sign-off command's timing,
-layout and deck groups on it. The flow takes about a minute from placement.
+Run R1 (commit a718bd8) took the bank from placement through the clock tree,
+routing and fill to a merged GDS and its timing views, and ran the sign-off
+command's timing, layout and deck groups on it. The flow takes about a minute
+from placement.
 
 .. code-block:: text
 
