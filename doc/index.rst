@@ -12,4 +12,5 @@ eight hardened lookup banks, and emits series events on eight event lanes.
 
    spec
    interface
+   integration
    design_review

@@ -1,0 +1,369 @@
+#################
+Integration notes
+#################
+
+``soria_fh`` is handed to the chip as one hard block. It holds eight
+placements of the hardened bank ``soria_bank`` and its own logic along a
+horizontal spine, and it is delivered as a merged GDS, a LEF abstract, a
+final netlist, and Liberty views with parasitics at three corners. Each
+figure below names the run that measured it, as the run log in ``runs/``
+records it, and is replaced when the design is signed off again.
+
+
+================
+Outline and pins
+================
+
+The block is a rectangle with its origin at the lower-left corner. Its
+signal pins lie on the west and east edges only, and the north and south
+edges carry none. The abstract obstructs every layer from M1 to M9 over the
+whole outline, because the block routes signals up to M7 and its power grid
+on M8 and M9, so the chip routes nothing across it. ``test_mode`` and
+``scan_en`` must be held low in functional operation.
+
+The west edge carries the AHB-Lite bus, the fabric clock and reset, the test
+pins and the scan inputs, and across the spine's mouth the four ingress lanes
+with ``core_clk`` and ``core_rst_n`` at the middle. Their order is given in
+the specification (Floorplan, Pins). The east edge carries the event lanes
+and the scan outputs in the order given in the specification (Floorplan,
+East-edge pin order), which is the hand-off to the strategy block.
+
+The table gives the outline and pin figures, read from the LEF abstract of
+the layout of run T2 (commit ad2e31d), which run R8 signed off.
+
+======================  ===============================================
+Item                    Value
+======================  ===============================================
+outline                 557.28 x 348.30 um
+signal pins             804 on the west edge, 941 on the east edge
+pin layer and shape     M4, 0.084 x 0.024 um at the edge, on an M4 track
+M4 track pitch          0.048 um
+pin spacing, west       0.144 or 0.192 um along the lanes, 0.192 um
+                        for the bus, test and scan pins
+pin spacing, east       0.336 or 0.384 um
+supply pins             ``VDD`` and ``VSS`` on M9
+======================  ===============================================
+
+
+======
+Clocks
+======
+
+``core_clk`` (0.8 ns) and ``fab_clk`` (2.0 ns) are asynchronous to each
+other. In scan shift both run at 10 ns. Inside the block each clock has its
+own tree, and the ``core_clk`` tree also drives the clock pins of the eight
+banks (specification, Clocks).
+
+Every input and output delay in the block's constraints counts from the mean
+clock arrival at the block's own registers of that clock, and not from the
+clock pin. The constraints take this reference from the sign-off command's
+helper ``at_mean_arrival``, which names as reference pin the register whose
+arrival lies nearest the mean at every corner. The registers at the ports are
+clocked within 30 ps of that mean (specification, Budgets, Clock budget). The
+outside shares of the port budgets (specification, Budgets, Boundary budgets)
+therefore hold only when the chip's tree reaches each clock pin early by the
+block's insertion delay, so that the block's registers are clocked together
+with the chip's own.
+
+The table gives the insertion delay of a rising edge from each clock pin to
+the block's registers. The earliest and latest figures are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the timing
+views of run T2 (commit ad2e31d) at a slew of 20 ps at the pin. The views
+give them for slews from 0 to 320 ps. The mean is
+the arrival that run R8 measured on the same layout, which counts from the
+input of the BUFx4 cell that the sign-off constraints place at every input,
+so it includes that cell's delay. All figures are in ps.
+
+======  ==========  ==========  ==========  ==========  ==========  ==========
+Corner  ``core_clk``                        ``fab_clk``
+------  ----------------------------------  ----------------------------------
+\       earliest    latest      mean        earliest    latest      mean
+======  ==========  ==========  ==========  ==========  ==========  ==========
+SS      508.9       585.6       561.1       226.8       243.5       242.2
+TT      377.5       430.6       411.6       164.9       178.3       175.8
+FF      296.5       339.7       324.2       126.9       140.2       137.6
+======  ==========  ==========  ==========  ==========  ==========  ==========
+
+
+======
+Resets
+======
+
+Both resets are active low. ``core_rst_n`` is asynchronous at the pin, and
+both of its edges pass a synchronizer inside the block. ``fab_rst_n`` is the
+fabric's AHB reset. It must be asserted and released synchronously to
+``fab_clk``, and it is timed as an AHB input. Every reset inside the block
+acts at a clock edge, so each clock must run for the whole minimum length of
+its reset. Until the first ``fab_clk`` edge at which
+``fab_rst_n`` is low, ``ahb_hreadyout`` is undefined.
+
+The table gives each reset's minimum length and what it clears
+(interface specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 38 30
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - records, requests and events in flight, the lookup table, which the
+       banks clear in 256 cycles after the release, every counter, the
+       core-ready flag
+     - the staging registers and the other fabric-side registers
+   * - ``fab_rst_n``
+     - 8 ``fab_clk`` cycles
+     - the AHB slave's state, the bridge's request, a commit held pending,
+       the settling counter
+     - the table, the counters, the staging registers and the lookups
+
+The resets may be released in either order. After both releases the
+fabric-side registers work from the first cycle after ``fab_rst_n`` rises,
+and accesses that need the core get ERROR until ``STATUS`` bit 1 (the
+core-ready flag) reads 1. ``rxN_ready`` is first high after the 262nd or
+263rd ``core_clk`` edge after ``core_rst_n`` rises. The table is then empty,
+so software must load it again after every core reset. In ``test_mode`` the
+core reset's synchronizer is bypassed.
+
+The table gives what a reset of one domain alone does at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Ports
+     - ``core_rst_n`` alone
+     - ``fab_rst_n`` alone
+   * - ``rxN_ready``
+     - low from no later than the fourth ``core_clk`` edge after the pin
+       falls until the table clear is done
+     - unchanged
+   * - ``evB_valid``
+     - low from the fifth ``core_clk`` edge after the pin falls until the
+       first event after the table clear
+     - unchanged, and lookups go on
+   * - AHB-Lite
+     - fabric-side registers work, and accesses that need the core get
+       ERROR while the core-ready flag reads 0
+     - no transfer is taken, and ``ahb_hreadyout`` is high with OKAY from
+       the first ``fab_clk`` edge of the reset. A transfer is taken in the
+       first cycle after the release.
+
+How a commit or counter read in flight ends when one side is reset is given
+in the interface specification (Resets, Bridge transfer in flight). A
+transfer either completes with its original data or does not happen.
+
+
+=====
+Power
+=====
+
+The block has one supply domain, ``VDD`` and ``VSS``, without power
+switches. It is fed by bumps over its own area on a 40 um square grid
+centred on the die, 14 columns at x = 18.64 + 40i um and 9 rows at
+y = 14.15 + 40j um, which gives 126 bumps. ``VDD`` bumps stand where i + j is
+even and ``VSS`` bumps where it is odd, 63 of each. A pair of 2.0 um straps
+runs on M9 along each bump column and on M8 along each row, and these M9
+straps are the block's supply pins. Each bump's feed point is the crossing of
+its own net's M9 and M8 straps, 2.5 um from the bump centre. The grid script
+lists the feed points in ``build/soria_fh/reports/bumps.rpt``, and the top's
+sign-off configuration takes the same points. The chip's bumps must land on
+these positions, or the grid and the drop analysis must be done again. The
+straps of every layer are given in the specification (Power and layers).
+
+Signals route on M2 to M7 at the top and on M2 to M6 inside the banks. M8
+and M9 carry power only. The banks' supply pins are their M6 straps, which
+the top's M7 straps join.
+
+The static IR drop limit of 3% per rail is shared between the levels because
+their drops add, 1.0% inside a bank and 2.0% at the top. The analysis counts
+3.5 mW for each SRAM at full load (14 mW in each bank, 112 mW in all). The
+SRAM's Liberty view charges 1.345 pJ on every clock edge whatever the access,
+which with its leakage gives 3.50 mW at 0.8 ns, so no power was added to it.
+That view is typical only, so the power and the drops are estimates. The
+drops are static, taken at the typical corner (0.70 V) on the workload's
+activity with ideal supplies at the feed points, so the drop in the package
+and the bumps comes on top.
+
+The table gives the drop of each level against its share.
+
+======  ================  ================  ================  ======================
+Level   Share             ``VDD`` drop      ``VSS`` drop      Run
+======  ================  ================  ================  ======================
+bank    1.0% (7.0 mV)     0.42% (2.95 mV)   0.40% (2.77 mV)   R6, commit 7deec5d
+top     2.0% (14.0 mV)    1.44% (10.1 mV)   1.34% (9.38 mV)   R8, commit ad2e31d
+======  ================  ================  ================  ======================
+
+The workload draws 17.37 mW in each bank (run R6) and 185.1 mW in the whole
+block with its eight banks (run R8), at the typical corner.
+
+
+============
+Timing views
+============
+
+``make views-top`` writes the block's views into ``build/soria_fh/views``
+from the finished layout, and ``make layout`` includes it. The banks' views
+in ``build/soria_bank/views`` are written alike. The table gives the corner
+of each file. Every view is written from the functional constraints
+``constraints/soria_fh.func.sdc``, with ``test_mode`` and ``scan_en`` held at
+0.
+
+===================================  ======  ================  ==============================
+File                                 Corner  Conditions        Content
+===================================  ======  ================  ==============================
+``soria_fh_slow.lib``, ``.spef``     SS      0.63 V, 100 C     timing view and parasitics
+``soria_fh_typical.lib``, ``.spef``  TT      0.70 V, 25 C      timing view and parasitics
+``soria_fh_fast.lib``, ``.spef``     FF      0.77 V, 0 C       timing view and parasitics
+``soria_fh.lef``                     SS                        abstract, written with SS
+===================================  ======  ================  ==============================
+
+Each corner is written in a session of its own, with only that corner's
+libraries loaded (the kit's cells, the SRAM and the bank's view of the same
+corner). With several corners in one session every view would take the
+slow corner's clock-to-output time, which hides hold misses at the top. The
+constraints are read with ``SORIA_SDC_VIEWS`` set in the environment, which
+leaves out the driving cells of ``soria_fh.drivers.sdc``, so every input arc
+follows the slew that the chip drives. The session extracts the parasitics,
+writes them as the corner's SPEF and reads them back before it writes the
+view. One set of RC rules serves every corner, so the three SPEF files hold
+the same extraction. When it writes a view the tool leaves out path
+exceptions that name a ``-to`` or ``-through`` point, so an arc can be
+tighter than the constraints make it. The ``shift`` mode has no view, and
+scan shift at 100 MHz is timed by sign-off on the layout with
+``constraints/soria_fh.shift.sdc``.
+
+The SRAM's Liberty view is typical only and serves all three corners. The
+bank's constraints derate the SRAM cells by 10% (0.90 early, 1.10 late) to
+cover this. The SRAMs sit between registers inside the banks (specification,
+Pipeline and latency), so no arc of either level's view passes through one.
+The banks' internal paths through the SRAMs, which sign-off judged, are
+estimates, as are the power and drops above.
+
+For flat timing across both levels the chip can read the final netlists and
+parasitics of both levels (``6_final.v`` and ``6_final.spef`` in
+``build/soria_fh`` and ``build/soria_bank``), as ``make flat-timing`` does.
+
+
+==============
+AHB-Lite slave
+==============
+
+The slave takes a transfer at a rising edge of ``fab_clk`` at which
+``fab_rst_n``, ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is
+NONSEQ or SEQ. ``ahb_hready`` must be the bus's HREADY. ``ahb_hreadyout`` is
+low only in the wait states of a counter read and in the first cycle of an
+ERROR, which is the two-cycle response. The slave has no HMASTLOCK input.
+The registers and their wait states are specified in the interface
+specification (Register interface).
+
+The table gives the slave's response to each kind of transfer that an
+interconnect can present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Transfer
+     - Response
+   * - IDLE or BUSY
+     - OKAY without wait states
+   * - Word read or write of a register
+     - OKAY without wait states, except a counter read
+   * - Counter read
+     - OKAY after at most 12 wait states, 18 in the settling time after a
+       fabric reset, or 30 behind a commit in flight
+   * - ``ahb_hsize`` other than a word
+     - ERROR at any offset
+   * - Burst
+     - ``ahb_hburst`` is not read, and every beat is taken as a single
+       transfer
+   * - Protection control
+     - ``ahb_hprot`` is not read
+   * - Address bits 31:12 and 1:0
+     - not read, so the 4 KB map repeats over the whole region that
+       ``ahb_hsel`` selects
+   * - Unmapped offset
+     - reads 0 and ignores writes, with OKAY
+   * - Write to a read-only register
+     - ignored, with OKAY
+   * - Staging write or commit while busy, commit or counter read while the
+       core is in reset or clearing its table
+     - ERROR, and nothing changes (interface specification, ERROR responses)
+   * - Any transfer while ``fab_rst_n`` is low
+     - not taken, with ``ahb_hreadyout`` high and OKAY
+   * - First cycle after ``fab_rst_n`` rises
+     - taken
+
+
+============================
+Known limits and open checks
+============================
+
+The table lists what the sign-off and the project's checks left out or
+estimated on the signed-off layout, with the run that reported it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Limit
+     - Run
+   * - SRAM model
+     - The SRAM's Liberty view is typical only. Paths through the SRAMs,
+       power and IR drop are estimates.
+     - every run
+   * - IR drop
+     - Static only, with ideal supplies at the feed points. Dynamic drop
+       and electromigration were not analysed.
+     - R8, commit ad2e31d
+   * - DRC
+     - The kit's deck ran on 392 of the top's 1,960 windows (run R8) and on
+       36 of the bank's 156 windows (run R6). Markers in rules that the stock
+       blocks break too were not judged, 282,301 of them at the top. The kit
+       has no antenna rules, so antennas were not checked.
+     - R8, commit ad2e31d, and R6, commit 7deec5d
+   * - LVS
+     - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
+       the cells' pins, no device was extracted, and the banks were traced
+       to their pins at the top.
+     - R8, commit ad2e31d
+   * - SRAM layout
+     - The GDS holds the SRAMs as empty cells, taken as their LEF pins. The
+       chip's merge must supply their layout.
+     - R6, commit 7deec5d
+   * - Parasitics
+     - One set of RC rules serves the slow and the fast corner.
+     - R8, commit ad2e31d
+   * - Timing margins
+     - Setup at SS is met by 4.8 ps, on bank 0's event outputs to the
+       egress registers, which the sign-off extraction reads about 15 ps
+       slower than the router. Hold at FF is met by 7.6 ps in flat timing.
+     - R8 and F4, commit ad2e31d
+   * - Flat timing
+     - Sign-off times the top with the banks as their Liberty views. Flat
+       timing of both levels ran at SS and FF in both modes, not at TT.
+     - F4, commit ad2e31d
+   * - Power
+     - The activity comes from a run without cell delays, so glitch power is
+       left out.
+     - R8, commit ad2e31d
+   * - Equivalence
+     - Netlists were compared with ``scan_en`` and ``test_mode`` low, without
+       the scan outputs, which the scan shift simulation through every chain
+       covers. In the RTL comparison 44 of 28,479 points rest on 20,000
+       random cycles rather than a proof.
+     - R8, commit ad2e31d
+   * - Clock crossings
+     - The ``shift`` mode was not searched. The entries for ``core_rst_n``
+       and ``scan_in`` stand with a written reason and were not verified.
+       Only the synchronizers' structure was checked, and the stability of
+       the bridge's data is left to the testbench.
+     - R8, commit ad2e31d
+   * - Fanout
+     - Neither the Liberty views nor the constraints limit fanout.
+     - R8, commit ad2e31d

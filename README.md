@@ -77,7 +77,7 @@ Verilator and KLayout. Build output goes to `build/`.
 | `flow/` | layout scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface specification, review table |
+| `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | run log, run records, layout pictures, recorded figures |
 | `tools/` | everything that names the team's tools |
 
@@ -86,4 +86,6 @@ Verilator and KLayout. Build output goes to `build/`.
 The east-edge pin order of the event lanes, which the strategy block's owners
 need, is given in the specification, section Floorplan, East-edge pin order. `make layout` writes the GDS, LEF and
 Liberty views, the final netlists and SPEF of both levels under `build/`, and
-the SDCs are in `constraints/`.
+the SDCs are in `constraints/`. The integration notes give what the chip
+needs from the block, from its outline and clock arrival to its power feed
+and timing views.
