@@ -70,14 +70,14 @@ An excerpt of its report is in ``runs/signoff_soria_bank.txt``.
 4. Routed top and flat timing
 =============================
 
-Run R3 routed the top on the routed bank's views, with the tree reaching each
-bank's clock pin early by its insertion delay less 30 ps. The flow's own
-report gives setup +2.1 ps at SS and hold +10.7 ps at FF, no overflow at
-global routing and no router violation, 51,305 cells of which 15.7% are SLVT,
-after repair gave slack back for power (23.0% before).
+Run R3 (commit effd0b2) routed the top on the routed bank's views, with the
+tree reaching each bank's clock pin early by its insertion delay less 30 ps.
+The flow's own report gives setup +2.1 ps at SS and hold +10.7 ps at FF, no
+overflow at global routing and no router violation, 51,305 cells of which
+15.7% are SLVT, after repair gave slack back for power (23.0% before).
 
-Run F2 timed R3 flat with all eight banks, after the functional false paths
-of run F1. Every path meets in both modes at SS and FF:
+Run F2 (commit effd0b2) timed R3 flat with all eight banks, after the
+functional false paths of run F1. Every path meets in both modes at SS and FF:
 
 .. code-block:: text
 
@@ -204,6 +204,14 @@ SIGNOFF PASS (27 passed) and the top SIGNOFF PASS (29 passed, record within
 
 The RTL is frozen at commit d5a3c86, the last change to ``rtl/``. Later
 changes to the RTL need a reason from a report, a review or a failing test.
+
+10. Layout picture
+==================
+
+The picture at the head of the README, ``runs/soria_fh_final_small.png``, is
+written by ``make picture`` from the top's final DEF, 1,200 pixels wide. The
+committed picture shows the layout of run T2 (commit ad2e31d), which run R8
+signed off.
 
 .. toctree::
    :hidden:
