@@ -101,6 +101,45 @@ check-targets: scripts/check_targets.tcl
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl >$(TARGETS_DIR)/check_targets.log 2>&1; \
 	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^SKIP' -e '^check-targets' -e 'Error' $(TARGETS_DIR)/check_targets.log; exit $$status
 
+# Hand-off package
+# Collects the built layouts, their views, constraints and flat timing into
+# one folder with a manifest, and builds none of them: run it after layout
+# and flat-timing. The flat timing must be newer than the top's netlist, so
+# that its reports belong to the layout handed off.
+.PHONY: handoff
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_REPORTS := flat setup hold $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
+HANDOFF_FLAT    := summary.txt $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_REPORTS:%=$(session)/%.rpt))
+
+# Files of one level as target:file, for the manifest
+handoff_level = finish-$(2):$(1)/$(1).gds finish-$(2):$(1)/$(1).v finish-$(2):$(1)/$(1).spef \
+  views-$(2):$(1)/$(1).lef $(foreach corner,slow typical fast,views-$(2):$(1)/$(1)_$(corner).lib) \
+  $(foreach mode,func shift drivers,source:$(1)/$(1).$(mode).sdc)
+
+define handoff_copy
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,func shift drivers,constraints/$(1).$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+endef
+
+handoff: doc/integration.rst scripts/handoff_manifest.py
+	test $(FLAT_DIR)/summary.txt -nt $(TOP_DIR)/6_final.v || { echo "handoff: $(FLAT_DIR) is older than the top's netlist"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_copy,$(BANK))
+	$(call handoff_copy,$(TOP))
+	@for file in $(HANDOFF_FLAT); do install -D -m 644 $(FLAT_DIR)/$$file $(HANDOFF_DIR)/flat_timing/$$file || exit 1; done
+	cp doc/integration.rst $(HANDOFF_DIR)/
+	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
+	  $(call handoff_level,$(BANK),bank) $(call handoff_level,$(TOP),top) \
+	  $(HANDOFF_FLAT:%=flat-timing:flat_timing/%) source:integration.rst \
+	  --note "The Liberty views were written without the drivers SDC (SORIA_SDC_VIEWS=1). The func and shift SDCs source it otherwise." \
+	  --note "The kit has one RC rule set, so each level has one extracted SPEF, which serves SS, TT and FF." \
+	  --note "The SDCs source /opt/signoff/sdc.tcl for at_mean_arrival, which the package does not hold."
+
 # Sign-off
 # Both levels from the RTL to GDS and views, the sign-off command on the bank
 # and then on the top (which needs the bank's passing run), and the project's
