@@ -140,6 +140,21 @@ handoff: doc/integration.rst scripts/handoff_manifest.py
 	  --note "The kit has one RC rule set, so each level has one extracted SPEF, which serves SS, TT and FF." \
 	  --note "The SDCs source /opt/signoff/sdc.tcl for at_mean_arrival, which the package does not hold."
 
+# The top timed from the package alone, as chip integration would: its
+# netlist and SPEF, the bank's views and the func SDC, one corner a session
+.PHONY: handoff-timing
+
+HANDOFF_TIMING_DIR ?= $(BUILD)/handoff_timing
+
+handoff-timing: handoff-timing-SS handoff-timing-FF
+	@cat $(HANDOFF_TIMING_DIR)/SS/summary.line $(HANDOFF_TIMING_DIR)/FF/summary.line
+
+handoff-timing-%: scripts/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_TIMING_DIR)/$*
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OUT=$(HANDOFF_TIMING_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(TIMER) -no_init -no_splash -threads 2 -exit scripts/handoff_timing.tcl >$(HANDOFF_TIMING_DIR)/$*/timing.log 2>&1 \
+	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(HANDOFF_TIMING_DIR)/$*/timing.log | head -20; exit 1; }
+
 # Sign-off
 # Both levels from the RTL to GDS and views, the sign-off command on the bank
 # and then on the top (which needs the bank's passing run), and the project's
