@@ -38,6 +38,7 @@ R7     5c0a5ee     top    sign-off        -3.9    -11.4     +10.2  0         0  
 T2     ad2e31d     top    clock trim      +19.9   0         +11.5  0         0      6,317       :doc:`t1_clock_trim`
 F4     ad2e31d     both   flat timing     +14.6   0         +7.6   n/a       n/a    n/a         :doc:`t1_clock_trim`
 R8     ad2e31d     top    sign-off        +4.8    0         +10.2  0         0      6,317       SIGNOFF PASS, below
+H1     ad2e31d     top    hand-off        +14.6   0         +11.5  n/a       n/a    n/a         :doc:`h1_handoff_package`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -213,3 +214,4 @@ changes to the RTL need a reason from a report, a review or a failing test.
    b1_bench_bridge
    f1_flat_timing
    t1_clock_trim
+   h1_handoff_package
