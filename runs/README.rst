@@ -39,6 +39,7 @@ T2     ad2e31d     top    clock trim      +19.9   0         +11.5  0         0  
 F4     ad2e31d     both   flat timing     +14.6   0         +7.6   n/a       n/a    n/a         :doc:`t1_clock_trim`
 R8     ad2e31d     top    sign-off        +4.8    0         +10.2  0         0      6,317       SIGNOFF PASS, below
 E1     ad2e31d     top    equivalence     n/a     n/a       n/a    n/a       n/a    n/a         :doc:`e1_top_equivalence`
+H1     ad2e31d     top    hand-off        +14.6   0         +11.5  n/a       n/a    n/a         :doc:`h1_handoff_package`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -223,3 +224,4 @@ signed off.
    f1_flat_timing
    t1_clock_trim
    e1_top_equivalence
+   h1_handoff_package
