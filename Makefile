@@ -203,6 +203,7 @@ signoff: layout
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
+	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \

@@ -101,17 +101,40 @@ while {[llength $pending] > 0} {
 
 # SRAM clock buffers
 # Each SRAM gets a buffer beside its clock pin, fed from the tree net that
-# brings the pin closest to the registers' mean arrival. Tree nets whose
-# drivers switch 10 to 120 ps ahead of the mean leave room for the wire and
-# the buffer, and the sixteen of them nearest the pin are tried. A net whose
-# wire to the buffer would pass the tree's slew aim at SS is left out, since
-# routing adds some 20% to the estimate.
+# brings the pin closest to the registers' mean arrival. The wire down to the
+# SRAMs runs some 100 um, which slowed a clock gate's net by 35 ps when it
+# hung on the tree net itself, so a small tap buffer beside the net's driver
+# takes it. Tree nets whose drivers switch 10 to 160 ps ahead of the mean
+# leave room for the tap, the wire and the buffer. The 32 nearest the
+# pin are tried, each judged by its miss of the mean plus the delay that it
+# adds to the other loads of the net. A net whose new wires would pass the
+# tree's slew aim at SS is left out, since routing adds to the estimate.
+proc load_arrivals {net} {
+  set arrivals {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT"} {
+        set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
+        if {$pin ne ""} {
+          dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
 set target      [get_property [lindex [at_mean_arrival core_clk] end] arrival_max_rise]
-set slew_aim    $clock_slew_aim
 set sram_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
-set feed_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
+set tap_buffer  [$db findMaster BUFx4f_ASAP7_75t_R]
+set repeater_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
+set slew_aim    $clock_slew_aim
 set report      [open $reports/cts_sram_clocks.rpt w]
-puts $report [format "%-40s %-32s %-8s %9s %9s %9s" sram "tree net" layout arrival mean slew]
+puts $report [format "%-40s %-32s %9s %9s %9s %9s" sram "tree net" arrival mean added slew]
 foreach pin $sram_clocks {
   set sram [$pin getInst]
   set name [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} [$sram getName] ""] _]
@@ -129,6 +152,12 @@ foreach pin $sram_clocks {
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
 
+  set tap     [odb::dbInst_create $block $tap_buffer ${name}_clock_tap]
+  set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+
   set ranked {}
   foreach candidate $tree_nets {
     set driver [$candidate getFirstOutput]
@@ -136,71 +165,87 @@ foreach pin $sram_clocks {
       continue
     }
     set lead [expr {$target - [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
-    if {$lead < 10 || $lead > 120} {
+    if {$lead < 10 || $lead > 160} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
     lappend ranked [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
   }
-  # A feed buffer halfway along the wire keeps both edges sharp where the
-  # nearest tree nets lie far from the pin.
-  set feed     [odb::dbInst_create $block $feed_buffer ${name}_clock_feed]
-  set feed_net [odb::dbNet_create $block ${name}_clock_in]
-  $feed_net setSigType CLOCK
-  $feed setPlacementStatus PLACED
-  [$feed findITerm Y] connect $feed_net
+  # A repeater halfway along the wire where the tap alone would leave the
+  # SRAM buffer's input edge too slow
+  set repeater     [odb::dbInst_create $block $repeater_buffer ${name}_clock_repeater]
+  set repeater_net [odb::dbNet_create $block ${name}_clock_repeated]
+  $repeater_net setSigType CLOCK
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm Y] connect $repeater_net
 
   set best ""
-  foreach entry [lrange [lsort -integer -index 1 $ranked] 0 15] {
+  foreach entry [lrange [lsort -integer -index 1 $ranked] 0 31] {
     set candidate [lindex $entry 0]
+    set before [load_arrivals $candidate]
     lassign [[$candidate getFirstOutput] getAvgXY] found dx dy
+    set tap_place [list [expr {$dx + [ord::microns_to_dbu 1.0]}] $dy]
     set half [list [expr {round(($bx + $dx) / 2.0)}] [expr {round(($by + $dy) / 2.0)}]]
-    foreach layout {beside halfway fed} {
-      if {$layout eq "fed"} {
-        $buffer setLocation $bx $by
-        $feed setLocation {*}$half
-        [$feed findITerm A] connect $candidate
-        [$buffer findITerm A] connect $feed_net
+    $tap setLocation {*}$tap_place
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $candidate
+
+    foreach repeated {0 1} {
+      [$buffer findITerm A] disconnect
+      [$repeater findITerm A] disconnect
+      if {$repeated} {
+        $repeater setLocation {*}$half
+        [$repeater findITerm A] connect $tap_net
+        [$buffer findITerm A] connect $repeater_net
+        set loads [list [$tap getName]/A [$repeater getName]/A [$buffer getName]/A [$sram getName]/clk]
       } else {
-        $buffer setLocation {*}[expr {$layout eq "beside" ? [list $bx $by] : $half}]
-        [$buffer findITerm A] connect $candidate
+        [$buffer findITerm A] connect $tap_net
+        set loads [list [$tap getName]/A [$buffer getName]/A [$sram getName]/clk]
       }
       estimate_parasitics -placement
       set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
-      set slew [expr {max([get_property [get_pins [$buffer getName]/A] slew_max], [get_property [get_pins [$sram getName]/clk] slew_max])}]
-      if {$layout eq "fed"} {
-        set slew [expr {max($slew, [get_property [get_pins [$feed getName]/A] slew_max])}]
+      set added 0.0
+      dict for {load time} [load_arrivals $candidate] {
+        if {[dict exists $before $load]} {
+          set added [expr {max($added, $time - [dict get $before $load])}]
+        }
       }
-      set gap [expr {abs($arrival - $target)}]
-      if {$slew <= $slew_aim && ($best eq "" || $gap < $best_gap)} {
+      set slew 0.0
+      foreach load $loads {
+        set slew [expr {max($slew, [get_property [get_pins $load] slew_max])}]
+      }
+      set cost [expr {abs($arrival - $target) + $added}]
+      if {$slew <= $slew_aim && ($best eq "" || $cost < $best_cost)} {
         set best $candidate
-        set best_layout $layout
-        set best_half $half
-        set best_gap $gap
+        set best_cost $cost
         set best_arrival $arrival
+        set best_added $added
         set best_slew $slew
+        set best_tap_place $tap_place
+        set best_half $half
+        set best_repeated $repeated
       }
-      [$buffer findITerm A] disconnect
-      [$feed findITerm A] disconnect
     }
+    [$tap findITerm A] disconnect
+    estimate_parasitics -placement
   }
   if {$best eq ""} {
     error "cts: no tree net reaches [$sram getName] within the slew aim of $slew_aim ps"
   }
-  switch $best_layout {
-    beside  { $buffer setLocation $bx $by }
-    halfway { $buffer setLocation {*}$best_half }
-    fed     { $buffer setLocation $bx $by; $feed setLocation {*}$best_half }
-  }
-  if {$best_layout eq "fed"} {
-    [$feed findITerm A] connect $best
-    [$buffer findITerm A] connect $feed_net
+  $tap setLocation {*}$best_tap_place
+  [$tap findITerm A] connect $best
+  [$buffer findITerm A] disconnect
+  [$repeater findITerm A] disconnect
+  if {$best_repeated} {
+    $repeater setLocation {*}$best_half
+    [$repeater findITerm A] connect $tap_net
+    [$buffer findITerm A] connect $repeater_net
   } else {
-    [$buffer findITerm A] connect $best
-    odb::dbInst_destroy $feed
-    odb::dbNet_destroy $feed_net
+    [$buffer findITerm A] connect $tap_net
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
   }
-  puts $report [format "%-40s %-32s %-8s %9.1f %9.1f %9.1f" [$sram getName] [$best getName] $best_layout $best_arrival $target $best_slew]
+  puts $report [format "%-40s %-32s %9.1f %9.1f %9.1f %9.1f %s" [$sram getName] [$best getName] $best_arrival $target $best_added $best_slew [expr {$best_repeated ? "repeated" : ""}]]
 }
 close $report
 detailed_placement

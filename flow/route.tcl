@@ -35,6 +35,11 @@ if {[info exists recover_power] && $recover_power} {
   repair_timing -recover_power 100
 }
 
+# Design rules again
+# Setup repair moves buffers along long nets, which can leave a far load
+# behind a few hundred microns of bare wire.
+repair_design
+
 detailed_placement
 global_route -end_incremental
 check_placement -verbose -report_file_name $reports/route_legality.rpt
@@ -66,6 +71,7 @@ if {[info exists routed_setup_margin]} {
   set setup_margin $routed_setup_margin
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin -1
 detailed_placement

@@ -8,12 +8,13 @@ set clock_layers  M4-M7
 
 # Bank clock pins
 # The tree builder reaches a bank's clock pin early by the insertion delay in
-# the bank's view, which is the latency of its latest register (248 ps at SS).
-# The bank's port registers are clocked up to 30 ps before its latest one, so
-# the pin is clocked 22 ps later than the view alone would ask, which centres
-# them on the top's boundary registers at SS and FF.
+# the bank's view, which is the latency of its latest register (227 ps at SS
+# and 128 ps at FF, at a 30 ps edge). The bank's port registers are clocked
+# on average 13 ps (SS) and 11 ps (FF) before its latest one, so the pin is
+# clocked 12 ps later than the view alone would ask, which centres them on
+# the top's boundary registers.
 set block_clock_pins {u_bank*/core_clk}
-set block_clock_lag  22
+set block_clock_lag  12
 
 # Bank clock trim
 # After routing, the flat measurement sizes each bank's clock driver for the
@@ -22,11 +23,6 @@ set finish_from 7_trim
 
 # Slack given back for power on global routes
 set recover_power 1
-
-# Setup slack kept on extracted wires
-# The sign-off extraction reads the 500 um event paths from the west banks to
-# the egress registers up to 14 ps slower than the router's own.
-set routed_setup_margin 20
 
 # Chains as {clock scan_in scan_out}; the banks own scan_in[31:0]
 set scan_chains {
