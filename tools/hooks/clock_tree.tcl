@@ -8,4 +8,8 @@
 #
 # A latency that the flow sets on a clock pin is built into the tree as skew
 # and then taken off the pin, so that the pin is timed on its real clock.
-clock_tree_synthesis -max_skew 20 -latency_as_skew
+#
+# Without -max_slew the builder aims at the SDC's clock-path limit, which is
+# twice the flow's slew target; the looser edges share buffers between bank
+# clock pins and spread the banks' arrivals.
+clock_tree_synthesis -max_skew 20 -latency_as_skew -max_slew $clock_tree_slew
