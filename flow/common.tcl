@@ -43,10 +43,12 @@ source flow/$level/settings.tcl
 # edge flops have no use here.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 
-# Clock slew aim
-# Four fifths of the SDC's clock-path limit of 90 ps at SS, for the clock
-# wires that the flow adds beside the tree builder's.
-set clock_slew_aim 72
+# Clock slew targets at SS
+# The tree is built to half the SDC's clock-path limit of 90 ps, which keeps
+# its edges as sharp as the bank clock trim asks. The clock wires that the
+# flow adds beside the tree builder's aim at four fifths of the limit.
+set clock_tree_slew 45
+set clock_slew_aim  72
 
 proc read_views {} {
   foreach library $::libraries {
