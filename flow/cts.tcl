@@ -103,7 +103,7 @@ while {[llength $pending] > 0} {
 # Each SRAM gets a buffer beside its clock pin, fed from the tree net that
 # brings the pin closest to the registers' mean arrival. The wire down to the
 # SRAMs runs some 100 um, which slowed a clock gate's net by 35 ps when it
-# hung on the tree net itself, so a small tap buffer beside the net's driver
+# hung on the tree net itself, so a tap buffer beside the net's driver
 # takes it. Tree nets whose drivers switch 10 to 160 ps ahead of the mean
 # leave room for the tap, the wire and the buffer. The 32 nearest the
 # pin are tried, each judged by its miss of the mean plus the delay that it
@@ -130,7 +130,7 @@ proc load_arrivals {net} {
 
 set target      [get_property [lindex [at_mean_arrival core_clk] end] arrival_max_rise]
 set sram_buffer [$db findMaster BUFx12f_ASAP7_75t_R]
-set tap_buffer  [$db findMaster BUFx4f_ASAP7_75t_R]
+set tap_buffer  [$db findMaster BUFx12f_ASAP7_75t_R]
 set repeater_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 set slew_aim    $clock_slew_aim
 set report      [open $reports/cts_sram_clocks.rpt w]
@@ -153,7 +153,7 @@ foreach pin $sram_clocks {
   $buffer setPlacementStatus PLACED
 
   set tap     [odb::dbInst_create $block $tap_buffer ${name}_clock_tap]
-  set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+  set tap_net [odb::dbNet_create $block ${name}_clock_tapped]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   [$buffer findITerm A] connect $tap_net
