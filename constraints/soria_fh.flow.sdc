@@ -26,5 +26,10 @@ set_false_path -setup -from [get_ports {test_mode scan_en scan_in*}]
 # In test mode core_rst_n passes its synchronizer straight to the reset
 # registers. The functional bound on core_rst_n counts from the mean clock
 # arrival, which leaves no time for that path, and repair would spend cells on
-# it. Sign-off times it in the shift mode.
+# it. Sign-off times its setup in the shift mode. Its hold is timed here as the
+# shift mode times it, so the functional mode's false paths on the pin are
+# taken back first and the synchronizer alone is left untimed for hold.
+unset_path_exceptions -from [get_ports core_rst_n] -to [get_cells {u_reset.core_reset_q* u_reset.ready_reset_q*}]
+unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_false_path -setup -from [get_ports core_rst_n] -to [get_cells {u_reset.core_reset_q* u_reset.ready_reset_q*}]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_cells {u_reset.u_rst_sync.*}]

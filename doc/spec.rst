@@ -247,10 +247,13 @@ The tree builder bounds the skew of each level's tree to 20 ps. The bank's
 SRAM clock pins are taken off the clock net while the tree is built. Each then
 gets a buffer of its own beside its pin, fed from the tree net that brings the
 pin nearest to the mean arrival at the bank's registers, so the SRAMs are
-clocked with the registers and not from a separate tree. The bank's clock pin
-sits at the middle of its pin edge. The top's tree runs as a trunk along the
-spine and reaches each bank's clock pin early, by the insertion delay that the
-bank's timing view gives at each corner less 22 ps. Each bank's clock pin has
+clocked with the registers and not from a separate tree. A tap buffer beside
+that net's driver takes the 100 um wire down to the SRAM (with a repeater
+halfway where the edge would be too slow), so the net's other loads, among
+them the clock gates of the port registers, are not slowed by it. The bank's
+clock pin sits at the middle of its pin edge. The top's tree runs as a trunk
+along the spine and reaches each bank's clock pin early, by the insertion
+delay that the bank's timing view gives at each corner less 12 ps. Each bank's clock pin has
 a buffer of its own at the end of the trunk, and after routing that buffer is
 sized for the bank (the clock trim under Budgets). The clock budget across the
 boundary is given under Budgets.
@@ -651,7 +654,7 @@ data transition          227 ps   end of the SRAM view's input slew tables (9 to
 clock-path transition    90 ps    sign-off's 60 ps clock-pin bar at TT, times 1.5,
                                   the ratio of SS to TT output transition in the
                                   clock buffers' tables (BUFx12f: 35.3 and 23.3 ps
-                                  at 23 fF)
+                                  at 23 fF); twice the tree's 45 ps target at SS
 fanout                   32       32 loads of about 1 fF each (0.45 to 0.6 fF of pin
                                   and about 0.5 fF of wire) bring a BUFx2 output
                                   to about 230 ps at SS (7.2 ps per fF), the data
@@ -659,9 +662,12 @@ fanout                   32       32 loads of about 1 fF each (0.45 to 0.6 fF of
 =======================  =======  ====================================================
 
 Repair in the layout flow holds the data and fanout rules. The tree builder
-takes the clock-path limit as its slew target at SS, and the flow's own clock
-wires (the SRAM clock buffers of the bank) aim at four fifths of it, 72 ps,
-with routing still to come. ``make check-clock-slew`` reads the slew at every
+aims at 45 ps at SS, the slew to which the bank clock trim holds each bank's
+clock driver. Aimed at the full 90 ps, it shared one buffer between two bank
+clock pins and spread the banks' arrivals over 26 ps, where 45 ps gives each
+pin a driver of its own, 11 ps apart. The flow's own clock wires (the SRAM
+clock taps of the bank) aim at four fifths of the limit, 72 ps, with routing
+still to come. ``make check-clock-slew`` reads the slew at every
 pin of each level's clock network on the final netlist and wires, at SS and FF
 in both modes, and fails where one is over the SDC's limit.
 
