@@ -121,13 +121,12 @@ clock-slew-%: scripts/check_clock_slew.tcl flow/corners.tcl
 TARGETS_BANK_DEF ?= $(BUILD)/$(BANK)/6_final.def
 TARGETS_TOP_DEF  ?= $(BUILD)/$(TOP)/6_final.def
 TARGETS_REPORT   ?= $(BUILD)/$(BANK)/reports/floorplan.rpt
-TARGETS_SDCS     ?= $(wildcard constraints/*.sdc)
 TARGETS_DIR      ?= $(BUILD)/check_targets
 
 check-targets: scripts/check_targets.tcl
 	@mkdir -p $(TARGETS_DIR)
 	@PLATFORM_DIR=$(PLATFORM_DIR) BANK_DEF=$(TARGETS_BANK_DEF) TOP_DEF=$(TARGETS_TOP_DEF) BANK_LEF=$(BANK_LEF) \
-	  BANK_FLOORPLAN_REPORT=$(TARGETS_REPORT) TARGET_SDCS="$(TARGETS_SDCS)" \
+	  BANK_FLOORPLAN_REPORT=$(TARGETS_REPORT) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_targets.tcl >$(TARGETS_DIR)/check_targets.log 2>&1; \
 	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^SKIP' -e '^check-targets' -e 'Error' $(TARGETS_DIR)/check_targets.log; exit $$status
 

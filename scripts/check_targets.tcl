@@ -7,7 +7,6 @@ set bank_def         $::env(BANK_DEF)
 set bank_lef         $::env(BANK_LEF)
 set top_def          $::env(TOP_DEF)
 set floorplan_report $::env(BANK_FLOORPLAN_REPORT)
-set sdc_files        $::env(TARGET_SDCS)
 
 set passed 0
 set failed 0
@@ -212,27 +211,6 @@ foreach level {soria_bank soria_fh} block [list $bank $top] {
     lappend problems "over $slvt_limit %"
   }
   report "$level SLVT at most $slvt_limit % of cells" $problems [format "%.1f %% (%d of %d)" $share $slvt $cells]
-}
-
-# =============================================================================
-# Clock-pin slew
-# =============================================================================
-
-# The slew at the clock tree's pins is held here only where the constraints
-# limit it. This script does not measure it, so a limit found fails rather
-# than pass unmeasured.
-set limited {}
-foreach sdc $sdc_files {
-  set file [open $sdc]
-  if {[regexp {set_max_transition[^\n]*-clock_path} [read $file]]} {
-    lappend limited $sdc
-  }
-  close $file
-}
-if {[llength $limited] == 0} {
-  puts [format "SKIP  %-52s %s" "clock-pin slew" "no set_max_transition -clock_path in [llength $sdc_files] SDC files"]
-} else {
-  report "clock-pin slew" [list "limited, and not measured here"] "set_max_transition -clock_path in [join $limited {, }]"
 }
 
 puts "check-targets: $passed passed, $failed failed"
