@@ -85,6 +85,16 @@ flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
 	  $(TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$*/flat.log 2>&1 \
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(FLAT_DIR)/$*/flat.log | head -20; exit 1; }
 
+# Excerpt of the flat timing for runs/
+# FLAT_RUN names the run and commit in the excerpt's header.
+.PHONY: flat-timing-excerpt
+
+FLAT_RUN ?= flat timing of the layout in build/
+
+flat-timing-excerpt: scripts/flat_timing_excerpt.py
+	python3 scripts/flat_timing_excerpt.py $(FLAT_DIR)/func_SS/setup.rpt $(FLAT_DIR)/func_FF/hold.rpt \
+	  "$(FLAT_RUN)" runs/flat_timing_excerpt.txt
+
 # Clock-tree slew of both levels
 # One session for each level, mode and corner, on the final netlist and
 # wires, against the SDC's clock-path limit. SLEW_LIMIT replaces that limit

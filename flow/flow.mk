@@ -178,7 +178,9 @@ place: place-bank place-top
 
 .PHONY: picture
 
-picture: runs/soria_fh_final_small.png
+picture: runs/soria_fh_final_small.png runs/soria_bank_final_small.png
+
+runs/soria_bank_final_small.png: PICTURE_WIDTH = 600
 
 # Placed-design gate: constraints that match nothing, timing set-up, macros, supplies
 .PHONY: check-place-bank check-place-top
