@@ -198,17 +198,18 @@ handoff-timing-%: scripts/handoff_timing.tcl
 # Both levels from the RTL to GDS and views, the sign-off command on the bank
 # and then on the top (which needs the bank's passing run), and the project's
 # own checks on the final layouts. Every step runs, and the summary counts
-# the failures.
+# the failures. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
 
-SIGNOFF_DIR := $(BUILD)/signoff-all
+SIGNOFF_DIR   := $(BUILD)/signoff-all
+SIGNOFF_FLAGS ?=
 
 layout: finish-bank views-bank finish-top views-top
 
 signoff: layout
 	scripts/run_checks.sh $(SIGNOFF_DIR) \
-	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8" \
-	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8" \
+	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8 $(SIGNOFF_FLAGS)" \
+	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8 $(SIGNOFF_FLAGS)" \
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \

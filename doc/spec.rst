@@ -680,11 +680,14 @@ ready registers at its ports are balanced to within 30 ps of that mean, at SS
 and at FF, and the tree builder bounds each level's skew to 20 ps. The chip's
 clock tree reaches the ``core_clk`` pin early by the top's insertion delay, as
 the top's timing view gives it at each corner. In the same way the top's trunk
-reaches each bank's clock pin early, by the bank's insertion delay less 22 ps.
-The insertion delay in the bank's view is that of its latest register, 248 ps
-at SS, while its port registers are clocked earlier. The bank's port registers
-and the top's boundary registers must be clocked within 30 ps of each other at
-SS and at FF, and the 22 ps centres the first on the second before routing.
+reaches each bank's clock pin early, by the bank's insertion delay less 12 ps.
+The insertion delay in the bank's view is that of its latest register, 238 ps
+at SS and 131 ps at FF at a 20 ps edge, while its port registers are clocked
+on average 13 ps (SS) and 11 ps (FF) earlier. The bank's port registers and
+the top's boundary registers must be clocked within 30 ps of each other at SS
+and at FF, and the 12 ps centres the first on the second before routing. The
+bank's tree holds its 3,003 port registers within 12 ps of each other at SS
+and 10 ps at FF, once the SRAM clock taps leave the tree's nets unloaded.
 
 Routing moves the banks' clock pins apart, and the bank's internal latency
 follows the slew at its clock pin, so a clock trim follows routing. Both
@@ -693,7 +696,10 @@ bank's clock pin is given every buffer size and threshold flavour in turn at
 SS and at FF, and it keeps the cell with the least boundary skew at the worse
 corner. Only the resized buffers move, and only their nets are routed again.
 On the layout of commit 5c0a5ee this took the worst boundary skew from
-35.6 ps to 27.3 ps at SS and 19.9 ps at FF (``make flat-timing``). The
+35.6 ps to 27.3 ps at SS and 19.9 ps at FF (``make flat-timing``). On the
+layout built from commit 55fc010 the builder's own cells gave 14.7 to 22.1 ps
+and the trim kept them all, and the flat timing reads 18.6 ps at SS and
+22.0 ps at FF (run F5). The
 length of the trunk along the spine therefore costs no budget. An
 egress register at the east end has 800 - 320 - 24 = 456 ps for its
 clock-to-output time, the output buffer and the short wire to its pin,
@@ -787,7 +793,7 @@ Count                                              Bank        Top         Desig
 =================================================  ==========  ==========  ==========
 estimate                                           22,000      18,000      194,000
 first synthesis, the planned size                  7,782       22,049      84,305
-present synthesis (1_synth.results.txt)            7,767       23,336      85,472
-placed (place_summary.rpt, commit 5c0a5ee)         9,343       35,877      110,621
-routed (final_summary.rpt, commit 5c0a5ee)         12,297      49,936      148,312
+present synthesis (1_synth.results.txt)            7,882       23,367      86,423
+placed (place_summary.rpt, commit 55fc010)         9,918       37,528      116,872
+routed (final_summary.rpt, commit 55fc010)         12,894      51,122      154,274
 =================================================  ==========  ==========  ==========
