@@ -87,11 +87,11 @@ key registers.
 3. Result
 =========
 
-The job passed. Its last lines are:
+The job passed, with the checker's verdict equivalent and exit 0. The last
+lines, from the project's report script, are:
 
 .. code-block:: text
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0; ...
    check_observed: proved g_lane[0].u_ingress.stage3_bank_q[0]
    ...
    check_observed: proved g_lane[3].u_ingress.stage3_request_q[79]
@@ -120,13 +120,9 @@ A copy of the stripped netlist had the XOR2 cell ``_35150_`` in lane 0's
 tree for h[0] replaced by an XNOR2, and the target ran on it with
 ``EQUIV_TOP_FINAL_NETLIST`` naming the copy and ``EQUIV_DIR`` a folder of its
 own. The checker found the difference at the observed register, and make
-stopped with an error after 37.5 s:
-
-.. code-block:: text
-
-   Found difference for PO: observe.g_lane[0].u_ingress.stage3_bank_q[0] (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
-   make: *** [tools/equiv.mk:115: equiv-top-final] Error 1
+stopped with an error after 37.5 s. The checker named the output ``observe.g_lane[0].u_ingress.stage3_bank_q[0]``
+as the difference and returned exit 1. The checker's own lines of these runs
+are kept with the tools, in ``tools/logs/e1_top_equivalence.txt``.
 
 The report script was run on four bad inputs, and each failed with exit 1,
 as the table shows. On the passing report it exits 0.
@@ -150,3 +146,12 @@ The banks are compared at their pins only, and their own jobs cover their
 netlists. This job does not change the sign-off command's RTL comparison,
 whose note on the 44 points stays as it is. The run is on ad2e31d's layout,
 and the job must be run again on every new layout.
+
+6. Final layout
+===============
+
+``make equiv-top-final`` ran again on the top's final netlist of the layout
+built from commit 55fc010 (runs R10 and R11), as ``make signoff`` runs it:
+the checker found the netlist equivalent, and the report script listed all
+44 registers as proved, with 986 output bits compared. The job took 12.8 s.
+
