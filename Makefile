@@ -125,6 +125,26 @@ clock-slew-%: scripts/check_clock_slew.tcl flow/corners.tcl
 	  $(TIMER) -no_init -no_splash -threads 1 -exit scripts/check_clock_slew.tcl >$(SLEW_DIR)/$*/slew.log 2>&1 \
 	  || { grep -A 10 -e '^Error' -e '^\[ERROR' $(SLEW_DIR)/$*/slew.log | head -10; exit 1; }
 
+# Further DRC draws
+# The sign-off command's deck runs on a sample of each level's windows; each
+# seed draws another sample. The coverage report names the windows drawn by
+# the level's last whole run and by each seed, and the rules with markers.
+DRC_SEEDS  ?= 1 2 3 4
+DRC_JOBS   ?= 4
+PYTHON_EXE ?= python3
+DRC_DIE_soria_bank := 114.48 126.63
+DRC_DIE_soria_fh   := 557.28 348.30
+
+drc-seeds-%:
+	@for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed --out $(BUILD)/drc-seed-$*-$$seed -j $(DRC_JOBS) \
+	    >$(BUILD)/drc-seed-$*-$$seed.log 2>&1; tail -1 $(BUILD)/drc-seed-$*-$$seed.log; \
+	done
+
+drc-coverage-%: scripts/drc_coverage.py
+	$(PYTHON_EXE) scripts/drc_coverage.py --die $(DRC_DIE_$*) --out $(BUILD)/drc_coverage_$*.txt \
+	  whole=$(BUILD)/signoff/$* $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/drc-seed-$*-$(seed))
+
 # Targets that sign-off does not measure, on the final layouts
 .PHONY: check-targets
 
