@@ -40,6 +40,13 @@ F4     ad2e31d     both   flat timing     +14.6   0         +7.6   n/a       n/a
 R8     ad2e31d     top    sign-off        +4.8    0         +10.2  0         0      6,317       SIGNOFF PASS, below
 E1     ad2e31d     top    equivalence     n/a     n/a       n/a    n/a       n/a    n/a         :doc:`e1_top_equivalence`
 H1     ad2e31d     top    hand-off        +14.6   0         +11.5  n/a       n/a    n/a         :doc:`h1_handoff_package`
+X1     ad2e31d     both   extraction      +4.7    0         +10.2  n/a       n/a    n/a         :doc:`x1_extraction_correlation`
+R9     1f952a8     bank   sign-off        +10.2   0         +6.9   0         0      2,296       SIGNOFF FAIL, :doc:`c2_closure`
+R10    55fc010     bank   sign-off        +20.9   0         +6.8   0         0      2,286       SIGNOFF PASS, :doc:`c2_closure`
+F5     55fc010     both   flat timing     +9.5    0         +5.7   n/a       n/a    n/a         :doc:`c2_closure`
+K1     55fc010     both   clock slew      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`c2_closure`
+R11    55fc010     top    sign-off        +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`c2_closure`
+H2     55fc010     top    hand-off        +9.8    0         +5.7   n/a       n/a    n/a         :doc:`h1_handoff_package`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -210,9 +217,25 @@ changes to the RTL need a reason from a report, a review or a failing test.
 ==================
 
 The picture at the head of the README, ``runs/soria_fh_final_small.png``, is
-written by ``make picture`` from the top's final DEF, 1,200 pixels wide. The
-committed picture shows the layout of run T2 (commit ad2e31d), which run R8
-signed off.
+written by ``make picture`` from the top's final DEF, 1,200 pixels wide, and
+the bank's, ``runs/soria_bank_final_small.png``, 600 pixels wide. The
+committed pictures show the layouts built from commit 55fc010, which runs R10
+and R11 signed off.
+
+11. Closure at the frozen outline
+=================================
+
+The locked limits of the RTL freeze add an outline goal to each level and
+make the cell values ceilings for the size check. Each SDC now states its
+design rules, the flow's extraction is OpenROAD's, as sign-off's is (record
+X1), the bank's SRAM clocks hang from taps so that its port registers stay
+within 12 ps, and the trees are built to a 45 ps slew target. Run R9, the
+bank's whole sign-off on an intermediate build, failed on a cell and a net
+of one name; runs R10 (bank) and R11 (top), whole and with ``--record``, gave
+SIGNOFF PASS on the layout built from commit 55fc010. The flat timing (F5)
+meets every path with the boundary clocks within 18.6 ps at SS and 22.0 ps
+at FF, and the clock-slew check (K1) passes on both levels. The record is in
+:doc:`c2_closure`.
 
 .. toctree::
    :hidden:
@@ -225,3 +248,5 @@ signed off.
    t1_clock_trim
    e1_top_equivalence
    h1_handoff_package
+   x1_extraction_correlation
+   c2_closure

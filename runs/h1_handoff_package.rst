@@ -132,3 +132,22 @@ Each target was run once on a bad input and failed:
 The package's session timed the func mode only, at SS and FF, and not the
 shift mode or TT. No check reads the package's GDS or LEF. The manifest's
 hashes were not compared with the files that sign-off read.
+
+6. Final layout (H2)
+====================
+
+``make handoff`` and ``make handoff-timing`` ran again on the layouts built
+from commit 55fc010 (runs R10 and R11), whose flow extraction now equals
+sign-off's (record X1). The package holds 66 files. The fresh session reads
+the top's worst setup at SS and hold at FF as sign-off does, within 0.9 ps:
+
+==============  ==============  ==============  ==============
+Figure          H2, package     R11, sign-off   Flat, F5
+==============  ==============  ==============  ==============
+Setup, SS       +9.8 ps         +9.7 ps         +9.5 ps
+Hold, FF        +5.7 ps         +4.8 ps         +5.7 ps
+==============  ==============  ==============  ==============
+
+The 10 to 17 ps that section 3 advised users to allow on long boundary paths
+no longer applies to this package.
+

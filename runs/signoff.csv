@@ -2,31 +2,31 @@ name,figure,value
 soria_bank,bench_latency_cycles,10
 soria_bank,bench_latency_spread_cycles,0
 soria_bank,bench_lookups_per_kcycle,3999
-soria_bank,cell_area_um2,2264.29
+soria_bank,cell_area_um2,2286.09
 soria_bank,core_area_um2,14373
 soria_bank,die_area_um2,14496.6
 soria_bank,excepted_endpoints,0
 soria_bank,exceptions,2
-soria_bank,hold_slack_ns,0.007318
+soria_bank,hold_slack_ns,0.006758
 soria_bank,period_ns,0.8
-soria_bank,power_mw,17.3746
-soria_bank,setup_slack_ns,0.008572
-soria_bank,synth_cells,7763
+soria_bank,power_mw,17.3375
+soria_bank,setup_slack_ns,0.020935
+soria_bank,synth_cells,7878
 soria_bank,timed_endpoints,16924
-soria_bank,wire_length_um,108012
+soria_bank,wire_length_um,108556
 soria_fh,bench_latency_cycles,10
 soria_fh,bench_latency_spread_cycles,0
 soria_fh,bench_lookups_per_kcycle,3999
-soria_fh,cell_area_um2,6316.51
+soria_fh,cell_area_um2,6391.57
 soria_fh,core_area_um2,194101
 soria_fh,die_area_um2,194101
 soria_fh,excepted_endpoints,733
 soria_fh,exceptions,15
-soria_fh,hold_slack_ns,0.010171
+soria_fh,hold_slack_ns,0.004834
 soria_fh,max_delays_ns,12.8
 soria_fh,period_ns,0.8
-soria_fh,power_mw,185.103
-soria_fh,setup_slack_ns,0.004763
-soria_fh,synth_cells,23322
+soria_fh,power_mw,183.972
+soria_fh,setup_slack_ns,0.009653
+soria_fh,synth_cells,23359
 soria_fh,timed_endpoints,43953
-soria_fh,wire_length_um,1.11307e+06
+soria_fh,wire_length_um,1.115e+06

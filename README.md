@@ -10,19 +10,22 @@ the ways, rescales the price and emits a 112-bit series event on its own lane
 at the east edge, 10 cycles after the record was taken, from every bank. Table
 writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
-![Routed top level of run R8 (commit ad2e31d): eight banks around the spine](runs/soria_fh_final_small.png)
+![Routed top level (layout built from commit 55fc010, signed off in run R11): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: both levels signed off.** Both levels reach routed GDS at full
-size. The bank's whole sign-off run gives SIGNOFF PASS (run R6, on the same
-GDS as R2, commit b0a32b5's figures), and the top's whole run gives SIGNOFF
-PASS with 29 checks passed (run R8, commit ad2e31d), both recorded in
-`runs/signoff.csv`. The project's flat timing across both levels meets every
-path and holds the boundary clocks of the two levels within 27.3 ps at SS and
-19.9 ps at FF, after a clock trim stage that sizes each bank's clock driver on
-the routed top. The project's own target checks pass. One item stands in
-`signoff/pending`: the locked planned sizes, which are twice the requirements'
-estimates. The RTL is frozen at commit d5a3c86. Figures below come from the
-runs named in the table, recorded in `runs/`.
+**Status: both levels signed off under the limits of the RTL freeze.** The
+figures below come from the layouts built from commit 55fc010. The bank's
+whole sign-off run gives SIGNOFF PASS with 28 checks passed (run R10), and
+the top's SIGNOFF PASS with 29 (run R11), both with `--record` into
+`runs/signoff.csv`. Each SDC states its design rules (data and clock-path
+transition, fanout), and the project's clock-slew check reads every clock
+pin of both levels against them. The flat timing across both levels meets
+every path and holds the boundary clocks of the two levels within 18.6 ps at
+SS and 22.0 ps at FF. The final top netlist is proved equal to the RTL,
+including the 44 hash registers that sign-off's RTL comparison leaves on
+random cycles, and the project's own target, floorplan, scan and four-state
+checks pass. `signoff/pending` is empty. Still open: two of the four further
+DRC draws of the top (see `runs/c2_closure.rst`). The RTL is frozen at commit
+d5a3c86. Each figure names the run that made it, recorded in `runs/`.
 
 ## Targets and results
 
@@ -31,18 +34,20 @@ run that measured it (see the run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +8.6 ps; top +4.8 ps; flat +14.6 ps | sign-off R6, R8; `make flat-timing` (F4) |
-| Hold at SS and FF | slack >= 0 | bank +7.3 ps; top +10.2 ps; flat +7.6 ps | sign-off R6, R8; `make flat-timing` (F4) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.7 ps; flat +9.5 ps | sign-off R10, R11; `make flat-timing` (F5) |
+| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +4.8 ps; flat +5.7 ps (inside a bank +7.8 ps) | sign-off R10, R11; `make flat-timing` (F5) |
 | Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
 | Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` |
-| Partition utilization | 54% | 54.0% at floorplan, 55.2% routed | `make check-targets` (T2) |
+| Partition utilization | 54% | 54.1% at floorplan, 55.4% routed | `make check-targets` (F5 layout) |
 | Channels between banks | <= 10 um | 9.936 um | `make check-targets` |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 1.5%, top 20.1% | `make check-targets` (T2) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.42%; top VDD 1.44%, VSS 1.34% | sign-off `ir` (R6, R8) |
-| Boundary registers across levels | within 30 ps | 27.3 ps at SS, 19.9 ps at FF | `make flat-timing` (F4) |
+| SLVT share | <= 28% per level | bank 5.6%, top 19.3% | `make check-targets` (F5 layout) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R11) |
+| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F5) |
+| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R11) |
+| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 61.6 ps, top 76.1 ps at SS; sign-off reads 29.2 ps (bank) and 20.9 ps (top) at TT | `make check-clock-slew` (K1); sign-off `clocks` (R10, R11) |
 | Scan | 37 chains at the top | 37 chains flushed, 0 bits wrong | `make scan-sim-top` |
 
 ## Build and test
@@ -55,7 +60,11 @@ and four-state checks. It ends with a line `checks: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS and timing views and
 runs the sign-off command on the bank and then on the top, followed by the
-flat timing across both levels and the project's own target checks.
+flat timing across both levels, the project's own target checks, the
+clock-slew check (`make check-clock-slew`), the equivalence of the final top
+netlist with the RTL (`make equiv-top-final`), and the floorplan, scan and
+four-state checks. `make signoff SIGNOFF_FLAGS=--release` applies the
+sign-off command's release bars.
 `make layout` stops after the GDS. The top's layout has a clock trim stage
 between routing and the finish (`make trim-top`), which reads both levels
 flat and sizes the buffer at each bank's clock pin (see `runs/t1_clock_trim.rst`).
@@ -84,8 +93,11 @@ Verilator and KLayout. Build output goes to `build/`.
 ## Hand-off
 
 The east-edge pin order of the event lanes, which the strategy block's owners
-need, is given in the specification, section Floorplan, East-edge pin order. `make layout` writes the GDS, LEF and
-Liberty views, the final netlists and SPEF of both levels under `build/`, and
-the SDCs are in `constraints/`. The integration notes give what the chip
-needs from the block, from its outline and clock arrival to its power feed
-and timing views.
+need, is given in the specification, section Floorplan, East-edge pin order.
+`make layout flat-timing handoff` collects into `build/handoff/` the GDS, LEF,
+Liberty at three corners, final netlist, SPEF and SDCs of both levels, the
+flat timing reports and the integration notes (`doc/integration.rst`), with a
+manifest of sizes and SHA-256 sums. `make handoff-timing` times the top from
+that package alone (run H2). The integration notes give what the chip needs
+from the block, from its outline and clock arrival to its power feed and
+timing views.
