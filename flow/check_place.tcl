@@ -7,7 +7,8 @@ source flow/common.tcl
 # Constraint reading
 # Every object that the SDC names must exist. A pattern that matches nothing is
 # only a warning to the timer, so the SDC is read again with the object
-# queries counting misses.
+# queries counting misses. Queries with -quiet are left out: the SDC reader
+# makes them itself to find what [current_design] names.
 read_views
 read_db $level_dir/5_place.odb
 
@@ -16,7 +17,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query _plain_$query
   proc $query {args} [format {
     set found [_plain_%1$s {*}$args]
-    if {[llength $found] == 0} {
+    if {[llength $found] == 0 && "-quiet" ni $args} {
       lappend ::misses "%1$s $args"
     }
     return $found
