@@ -7,7 +7,9 @@ placements of the hardened bank ``soria_bank`` and its own logic along a
 horizontal spine, and it is delivered as a merged GDS, a LEF abstract, a
 final netlist, and Liberty views with parasitics at three corners. Each
 figure below names the run that measured it, as the run log in ``runs/``
-records it, and is replaced when the design is signed off again.
+records it, and is replaced when the design is signed off again. The figures
+are those of the layouts built from commit 55fc010, which runs R10 (bank) and
+R11 (top) signed off.
 
 
 ================
@@ -29,7 +31,7 @@ and the scan outputs in the order given in the specification (Floorplan,
 East-edge pin order), which is the hand-off to the strategy block.
 
 The table gives the outline and pin figures, read from the LEF abstract of
-the layout of run T2 (commit ad2e31d), which run R8 signed off.
+the top built from commit 55fc010, which run R11 signed off.
 
 ======================  ===============================================
 Item                    Value
@@ -41,7 +43,9 @@ M4 track pitch          0.048 um
 pin spacing, west       0.144 or 0.192 um along the lanes, 0.192 um
                         for the bus, test and scan pins
 pin spacing, east       0.336 or 0.384 um
-supply pins             ``VDD`` and ``VSS`` on M9
+supply pins             ``VDD`` and ``VSS``, 14 full-height M9 straps
+                        each, and the ends of the M1, M2, M6 and M8
+                        rails and straps at the west and east edges
 ======================  ===============================================
 
 
@@ -68,9 +72,10 @@ with the chip's own.
 The table gives the insertion delay of a rising edge from each clock pin to
 the block's registers. The earliest and latest figures are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the timing
-views of run T2 (commit ad2e31d) at a slew of 20 ps at the pin. The views
-give them for slews from 0 to 320 ps. The mean is
-the arrival that run R8 measured on the same layout, which counts from the
+views of the top built from commit 55fc010, at a slew of 20 ps at the pin.
+The views give them for slews from 0 to about 204 ps on ``core_clk`` and to
+about 225 ps on ``fab_clk``. The mean is the arrival that run R11 measured on
+the same layout, which counts from the
 input of the BUFx4 cell that the sign-off constraints place at every input,
 so it includes that cell's delay. All figures are in ps.
 
@@ -79,9 +84,9 @@ Corner  ``core_clk``                        ``fab_clk``
 ------  ----------------------------------  ----------------------------------
 \       earliest    latest      mean        earliest    latest      mean
 ======  ==========  ==========  ==========  ==========  ==========  ==========
-SS      508.9       585.6       561.1       226.8       243.5       242.2
-TT      377.5       430.6       411.6       164.9       178.3       175.8
-FF      296.5       339.7       324.2       126.9       140.2       137.6
+SS      568.6       624.5       624.1       261.5       279.2       277.6
+TT      421.4       462.2       457.6       189.4       201.3       197.4
+FF      334.0       373.8       361.5       146.9       156.1       151.5
 ======  ==========  ==========  ==========  ==========  ==========  ==========
 
 
@@ -193,12 +198,12 @@ The table gives the drop of each level against its share.
 ======  ================  ================  ================  ======================
 Level   Share             ``VDD`` drop      ``VSS`` drop      Run
 ======  ================  ================  ================  ======================
-bank    1.0% (7.0 mV)     0.42% (2.95 mV)   0.40% (2.77 mV)   R6, commit 7deec5d
-top     2.0% (14.0 mV)    1.44% (10.1 mV)   1.34% (9.38 mV)   R8, commit ad2e31d
+bank    1.0% (7.0 mV)     0.45% (3.13 mV)   0.40% (2.77 mV)   R10, commit 55fc010
+top     2.0% (14.0 mV)    1.53% (10.7 mV)   1.41% (9.85 mV)   R11, commit 55fc010
 ======  ================  ================  ================  ======================
 
-The workload draws 17.37 mW in each bank (run R6) and 185.1 mW in the whole
-block with its eight banks (run R8), at the typical corner.
+The workload draws 17.34 mW in each bank (run R10) and 184.0 mW in the whole
+block with its eight banks (run R11), at the typical corner.
 
 
 ============
@@ -227,14 +232,35 @@ corner). With several corners in one session every view would take the
 slow corner's clock-to-output time, which hides hold misses at the top. The
 constraints are read with ``SORIA_SDC_VIEWS`` set in the environment, which
 leaves out the driving cells of ``soria_fh.drivers.sdc``, so every input arc
-follows the slew that the chip drives. The session extracts the parasitics,
-writes them as the corner's SPEF and reads them back before it writes the
-view. One set of RC rules serves every corner, so the three SPEF files hold
-the same extraction. When it writes a view the tool leaves out path
+follows the slew that the chip drives. The session extracts the parasitics
+with OpenROAD's extractor (OpenRCX) and the kit's rules, as sign-off does
+(record X1), writes them as the corner's SPEF and reads them back before it
+writes the view. One set of RC rules serves every corner, so the three SPEF
+files hold the same extraction. On the top built from commit 55fc010 each of
+them is identical to the SPEF that run R11 extracted, apart from its date
+line. When it writes a view the tool leaves out path
 exceptions that name a ``-to`` or ``-through`` point, so an arc can be
 tighter than the constraints make it. The ``shift`` mode has no view, and
 scan shift at 100 MHz is timed by sign-off on the layout with
 ``constraints/soria_fh.shift.sdc``.
+
+Every SDC of both levels, in both modes, carries the design rules that the
+specification derives (Budgets, Design rules). The table gives each limit and
+the worst figure at SS on the final layouts. Data transition and fanout are
+those of the sign-off runs R10 and R11, and the clock-path transition is that
+of the clock-slew check, run K1, which reads every pin of each clock network.
+
+=======================  ============================  =========  =========
+Rule                     SDC command                   Bank       Top
+=======================  ============================  =========  =========
+data transition          ``set_max_transition 227``    128.9 ps   129.4 ps
+clock-path transition    ``set_max_transition``        61.6 ps    76.1 ps
+                         ``-clock_path 90``
+fanout                   ``set_max_fanout 32``         32         32
+=======================  ============================  =========  =========
+
+The Liberty views carry no fanout limit, so a tool that reads only the views
+does not see the limit of 32.
 
 The SRAM's Liberty view is typical only and serves all three corners. The
 bank's constraints derate the SRAM cells by 10% (0.90 early, 1.10 late) to
@@ -246,6 +272,23 @@ estimates, as are the power and drops above.
 For flat timing across both levels the chip can read the final netlists and
 parasitics of both levels (``6_final.v`` and ``6_final.spef`` in
 ``build/soria_fh`` and ``build/soria_bank``), as ``make flat-timing`` does.
+The hand-off package holds the same files. A fresh session that times the
+top from the package alone, one corner a session, agrees with sign-off within
+0.9 ps, because the package's SPEF is sign-off's extraction. The table gives
+the top's worst slacks on the layouts built from commit 55fc010, in ps.
+
+=================  ===============  ===============  ===============
+Figure             Sign-off (R11)   Flat (F5)        Package (H2)
+=================  ===============  ===============  ===============
+Setup at SS        +9.7             +9.5             +9.8
+Hold at FF         +4.8             +5.7             +5.7
+=================  ===============  ===============  ===============
+
+Inside the banks the flat timing reads +7.8 ps of hold at FF, and the bank's
+own sign-off (run R10) reads +20.9 ps of setup at SS and +6.8 ps of hold at
+FF. The bank's port registers and the top's registers on the same paths are
+clocked within 18.6 ps of each other at SS and 22.0 ps at FF (run F5),
+against the 30 ps of the specification (Budgets, Clock budget).
 
 
 ==============
@@ -320,50 +363,55 @@ estimated on the signed-off layout, with the run that reported it.
    * - IR drop
      - Static only, with ideal supplies at the feed points. Dynamic drop
        and electromigration were not analysed.
-     - R8, commit ad2e31d
+     - R10 and R11, commit 55fc010
    * - DRC
-     - The kit's deck ran on 392 of the top's 1,960 windows (run R8) and on
-       36 of the bank's 156 windows (run R6). Markers in rules that the stock
-       blocks break too were not judged, 282,301 of them at the top. The kit
-       has no antenna rules, so antennas were not checked.
-     - R8, commit ad2e31d, and R6, commit 7deec5d
+     - The kit's deck ran on 392 of the top's 1,960 windows (run R11) and on
+       36 of the bank's 156 windows (run R10). Four further draws of the bank
+       (seeds 1 to 4) passed, and the five draws covered 72 of its 156
+       windows. Further draws of the top with seeds 1 and 2 had not finished
+       when the closure was recorded, and seeds 3 and 4 were not run. Markers
+       in rules that the stock blocks break too were not judged, 280,963 of
+       them at the top and 15,517 in the bank. The kit has no antenna rules,
+       so antennas were not checked.
+     - R11 and R10, commit 55fc010
    * - LVS
      - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
        the cells' pins, no device was extracted, and the banks were traced
        to their pins at the top.
-     - R8, commit ad2e31d
+     - R11, commit 55fc010
    * - SRAM layout
      - The GDS holds the SRAMs as empty cells, taken as their LEF pins. The
        chip's merge must supply their layout.
-     - R6, commit 7deec5d
+     - R10, commit 55fc010
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner.
-     - R8, commit ad2e31d
+     - R11, commit 55fc010
    * - Timing margins
-     - Setup at SS is met by 4.8 ps, on bank 0's event outputs to the
-       egress registers, which the sign-off extraction reads about 15 ps
-       slower than the router. Hold at FF is met by 7.6 ps in flat timing.
-     - R8 and F4, commit ad2e31d
+     - The top's thinnest margins (Timing views) are hold at FF from
+       ``rx0_data`` to the head registers of ingress lane 0, whose inputs
+       may change at the mean clock edge, and setup at SS from the
+       crossbar's launch registers of lane 2 to the request pins of bank 3.
+     - R11, commit 55fc010
    * - Flat timing
      - Sign-off times the top with the banks as their Liberty views. Flat
-       timing of both levels ran at SS and FF in both modes, not at TT.
-     - F4, commit ad2e31d
+       timing of both levels ran at SS and FF in both modes, not at TT. The
+       package's fresh session timed the func mode only, at SS and FF.
+     - F5 and H2, commit 55fc010
    * - Power
      - The activity comes from a run without cell delays, so glitch power is
        left out.
-     - R8, commit ad2e31d
+     - R11, commit 55fc010
    * - Equivalence
      - Netlists were compared with ``scan_en`` and ``test_mode`` low, without
        the scan outputs, which the scan shift simulation through every chain
-       covers. In the RTL comparison 44 of 28,479 points rest on 20,000
-       random cycles rather than a proof.
-     - R8, commit ad2e31d
+       covers. In the sign-off command's RTL comparison 44 of 28,479 points
+       (the hash registers of the ingress lanes) rest on 20,000 random cycles
+       rather than a proof. ``make equiv-top-final`` proves all 44 on the
+       final netlist.
+     - R11 and E1, commit 55fc010
    * - Clock crossings
      - The ``shift`` mode was not searched. The entries for ``core_rst_n``
        and ``scan_in`` stand with a written reason and were not verified.
        Only the synchronizers' structure was checked, and the stability of
        the bridge's data is left to the testbench.
-     - R8, commit ad2e31d
-   * - Fanout
-     - Neither the Liberty views nor the constraints limit fanout.
-     - R8, commit ad2e31d
+     - R11, commit 55fc010
