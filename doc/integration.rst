@@ -368,8 +368,9 @@ estimated on the signed-off layout, with the run that reported it.
      - The kit's deck ran on 392 of the top's 1,960 windows (run R11) and on
        36 of the bank's 156 windows (run R10). Four further draws of the bank
        (seeds 1 to 4) passed, and the five draws covered 72 of its 156
-       windows. Further draws of the top with seeds 1 and 2 had not finished
-       when the closure was recorded, and seeds 3 and 4 were not run. Markers
+       windows. Two further draws of the top (seeds 1 and 2) passed, and the
+       three draws covered 721 of its 1,960 windows. Seeds 3 and 4 of the top
+       were not completed. Markers
        in rules that the stock blocks break too were not judged, 280,963 of
        them at the top and 15,517 in the bank. The kit has no antenna rules,
        so antennas were not checked.

@@ -162,7 +162,11 @@ The sign-off command's DRC samples windows. On the bank, four further draws
 (``make drc-seeds-soria_bank``, seeds 1 to 4) passed with markers only in the
 stock blocks' rule classes, and with R10's draw they covered 72 of the 156
 windows (``runs/drc_coverage_soria_bank.txt``). On the top, seeds 1 and 2
-were running when this record was written; seeds 3 and 4 were not run.
+(``DRC_SEEDS="1 2"``) passed with markers only in the stock classes (15
+rules), and with R11's draw they covered 721 of the 1,960 windows
+(``runs/drc_coverage_soria_fh.txt``). Seed 3 of the top was started and had
+not finished when this record was written, and seed 4 was not run: each top
+draw takes one to two hours on four to six cores, beside the release run.
 
 The top's hold at FF, +4.8 ps, is the thinnest margin, on the ingress lanes'
 head registers, whose inputs may change at the mean clock edge. The routing
