@@ -47,6 +47,7 @@ F5     55fc010     both   flat timing     +9.5    0         +5.7   n/a       n/a
 K1     55fc010     both   clock slew      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`c2_closure`
 R11    55fc010     top    sign-off        +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`c2_closure`
 H2     55fc010     top    hand-off        +9.8    0         +5.7   n/a       n/a    n/a         :doc:`h1_handoff_package`
+REL1   a056646     both   release         +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`rel1_release`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -250,3 +251,4 @@ at FF, and the clock-slew check (K1) passes on both levels. The record is in
    h1_handoff_package
    x1_extraction_correlation
    c2_closure
+   rel1_release

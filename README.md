@@ -23,9 +23,20 @@ every path and holds the boundary clocks of the two levels within 18.6 ps at
 SS and 22.0 ps at FF. The final top netlist is proved equal to the RTL,
 including the 44 hash registers that sign-off's RTL comparison leaves on
 random cycles, and the project's own target, floorplan, scan and four-state
-checks pass. `signoff/pending` is empty. Still open: two of the four further
-DRC draws of the top (see `runs/c2_closure.rst`). The RTL is frozen at commit
+checks pass. `signoff/pending` is empty. Release 1.0 is recorded below.
+Still open: two of the four further DRC draws of the top (seeds 3 and 4; see
+`runs/c2_closure.rst`). The RTL is frozen at commit
 d5a3c86. Each figure names the run that made it, recorded in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit a056646. `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of it rebuilt both levels and gave SIGNOFF PASS under the release
+bars on the bank (29 checks passed) and the top (30 passed), with the
+project's checks `10 passed, 0 failed` and every figure as in the table below
+(run REL1, `runs/rel1_release.rst`, verdicts in `runs/release_1.0_verdicts.txt`).
+The hand-off package is made by `make handoff` (see Hand-off below). Later
+commits change only the placement gate of `make ci`, documents and records.
 
 ## Targets and results
 
