@@ -164,29 +164,59 @@ check-targets: scripts/check_targets.tcl
 # Collects the built layouts, their views, constraints and flat timing into
 # one folder with a manifest, and builds none of them: run it after layout
 # and flat-timing. The flat timing must be newer than the top's netlist, so
-# that its reports belong to the layout handed off.
-.PHONY: handoff
+# that its reports belong to the layout handed off. HANDOFF_BANK_DIR and
+# HANDOFF_TOP_DIR name the layout folders handed off (6_final.* and views/),
+# for a top built in another folder, such as one from an ECO.
+.PHONY: handoff handoff-sdc
 
-HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_REPORTS := flat setup hold $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
-HANDOFF_FLAT    := summary.txt $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_REPORTS:%=$(session)/%.rpt))
+HANDOFF_DIR      ?= $(BUILD)/handoff
+HANDOFF_BANK_DIR ?= $(BANK_DIR)
+HANDOFF_TOP_DIR  ?= $(TOP_DIR)
+HANDOFF_REPORTS  := flat setup hold $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
+HANDOFF_FLAT     := summary.txt $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_REPORTS:%=$(session)/%.rpt))
+
+handoff_dir = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_BANK_DIR))
+
+# Stand-alone SDCs
+# Each mode's SDC with its port budgets resolved on the layout handed off, so
+# that it needs neither the sign-off helper nor the drivers file.
+# HANDOFF_SDC_TOLERANCE replaces the script's bound on the reference pin's
+# distance from the mean clock arrival, for a trial.
+HANDOFF_SDC_DIR       ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC_SESSIONS  := $(foreach level,$(BANK) $(TOP),$(foreach mode,func shift,$(level).$(mode)))
+HANDOFF_SDC_TOLERANCE ?=
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@rm -f $(HANDOFF_SDC_SESSIONS:%=$(HANDOFF_SDC_DIR)/%.sdc)
+	@$(MAKE) --no-print-directory $(HANDOFF_SDC_SESSIONS:%=handoff-sdc-%)
+
+handoff-sdc-%: scripts/handoff_sdc.tcl flow/corners.tcl
+	@HANDOFF_LEVEL=$(basename $*) HANDOFF_MODE=$(subst .,,$(suffix $*)) HANDOFF_SDC=constraints/$*.sdc \
+	  HANDOFF_NETLIST=$(call handoff_dir,$(basename $*))/6_final.v HANDOFF_SPEF=$(call handoff_dir,$(basename $*))/6_final.spef \
+	  HANDOFF_OUT=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SDC_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(filter $(TOP).%,$*),BLOCK_LEFS=$(HANDOFF_BANK_DIR)/views/$(BANK).lef BLOCK_LIBS=$(HANDOFF_BANK_DIR)/views/$(BANK)_slow.lib) \
+	  $(TIMER) -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl >$(HANDOFF_SDC_DIR)/$*.log 2>&1 \
+	  || { grep -A 10 -e '^Error' -e '^\[ERROR' $(HANDOFF_SDC_DIR)/$*.log | head -10; exit 1; }
+	@grep '^$(basename $*) ' $(HANDOFF_SDC_DIR)/$*.log
 
 # Files of one level as target:file, for the manifest
 handoff_level = finish-$(2):$(1)/$(1).gds finish-$(2):$(1)/$(1).v finish-$(2):$(1)/$(1).spef \
   views-$(2):$(1)/$(1).lef $(foreach corner,slow typical fast,views-$(2):$(1)/$(1)_$(corner).lib) \
-  $(foreach mode,func shift drivers,source:$(1)/$(1).$(mode).sdc)
+  $(foreach mode,func shift,handoff-sdc:$(1)/$(1).$(mode).sdc)
 
 define handoff_copy
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(BUILD)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(foreach mode,func shift drivers,constraints/$(1).$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+	cp $(call handoff_dir,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(call handoff_dir,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(call handoff_dir,$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call handoff_dir,$(1))/views/$(1).lef $(foreach corner,slow typical fast,$(call handoff_dir,$(1))/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,func shift,$(HANDOFF_SDC_DIR)/$(1).$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 endef
 
 handoff: doc/integration.rst scripts/handoff_manifest.py
-	test $(FLAT_DIR)/summary.txt -nt $(TOP_DIR)/6_final.v || { echo "handoff: $(FLAT_DIR) is older than the top's netlist"; exit 1; }
+	test $(FLAT_DIR)/summary.txt -nt $(HANDOFF_TOP_DIR)/6_final.v || { echo "handoff: $(FLAT_DIR) is older than the top's netlist"; exit 1; }
+	$(MAKE) --no-print-directory handoff-sdc
 	rm -rf $(HANDOFF_DIR)
 	$(call handoff_copy,$(BANK))
 	$(call handoff_copy,$(TOP))
@@ -195,22 +225,31 @@ handoff: doc/integration.rst scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
 	  $(call handoff_level,$(BANK),bank) $(call handoff_level,$(TOP),top) \
 	  $(HANDOFF_FLAT:%=flat-timing:flat_timing/%) source:integration.rst \
-	  --note "The Liberty views were written without the drivers SDC (SORIA_SDC_VIEWS=1). The func and shift SDCs source it otherwise." \
+	  --note "The Liberty views were written without the port driving cells (SORIA_SDC_VIEWS=1), which the func and shift SDCs set." \
 	  --note "The kit has one RC rule set, so each level has one extracted SPEF, which serves SS, TT and FF." \
-	  --note "The SDCs source /opt/signoff/sdc.tcl for at_mean_arrival, which the package does not hold."
+	  --note "The SDCs were generated from these netlists by scripts/handoff_sdc.tcl, and their reference pins name registers of them."
 
-# The top timed from the package alone, as chip integration would: its
-# netlist and SPEF, the bank's views and the func SDC, one corner a session
+# Each level timed from the package alone, as chip integration would: its
+# netlist and SPEF, the bank's views at the top, and the package's SDC of
+# each mode, one corner a session
 .PHONY: handoff-timing
 
-HANDOFF_TIMING_DIR ?= $(BUILD)/handoff_timing
+HANDOFF_TIMING_DIR      ?= $(BUILD)/handoff_timing
+HANDOFF_TIMING_SESSIONS ?= $(foreach level,$(TOP) $(BANK),$(foreach mode,func shift,$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
 
-handoff-timing: handoff-timing-SS handoff-timing-FF
-	@cat $(HANDOFF_TIMING_DIR)/SS/summary.line $(HANDOFF_TIMING_DIR)/FF/summary.line
+handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING_DIR)
+	@rm -f $(HANDOFF_TIMING_SESSIONS:%=$(HANDOFF_TIMING_DIR)/%/summary.line)
+	@$(MAKE) --no-print-directory -k $(HANDOFF_TIMING_SESSIONS:%=handoff-timing-%); status=$$?; \
+	  for session in $(HANDOFF_TIMING_SESSIONS); do \
+	    cat $(HANDOFF_TIMING_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(HANDOFF_TIMING_DIR)/$$session/timing.log"; \
+	  done >$(HANDOFF_TIMING_DIR)/summary.txt; \
+	  cat $(HANDOFF_TIMING_DIR)/summary.txt; exit $$status
 
 handoff-timing-%: scripts/handoff_timing.tcl
 	@mkdir -p $(HANDOFF_TIMING_DIR)/$*
-	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OUT=$(HANDOFF_TIMING_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	@HANDOFF_LEVEL=$(word 1,$(subst -, ,$*)) HANDOFF_MODE=$(word 2,$(subst -, ,$*)) HANDOFF_CORNER=$(word 3,$(subst -, ,$*)) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OUT=$(HANDOFF_TIMING_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(TIMER) -no_init -no_splash -threads 2 -exit scripts/handoff_timing.tcl >$(HANDOFF_TIMING_DIR)/$*/timing.log 2>&1 \
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(HANDOFF_TIMING_DIR)/$*/timing.log | head -20; exit 1; }
 
