@@ -60,9 +60,10 @@ banks (specification, Clocks).
 
 Every input and output delay in the block's constraints counts from the mean
 clock arrival at the block's own registers of that clock, and not from the
-clock pin. The constraints take this reference from the sign-off command's
-helper ``at_mean_arrival``, which names as reference pin the register whose
-arrival lies nearest the mean at every corner. The registers at the ports are
+clock pin. The project's constraints take this reference from the sign-off
+command's helper ``at_mean_arrival`` on the built tree, and the constraints in
+the package name it as a reference pin, the register whose arrival lies
+nearest the mean (Constraints). The registers at the ports are
 clocked within 30 ps of that mean (specification, Budgets, Clock budget). The
 outside shares of the port budgets (specification, Budgets, Boundary budgets)
 therefore hold only when the chip's tree reaches each clock pin early by the
@@ -88,6 +89,30 @@ SS      568.6       624.5       624.1       261.5       279.2       277.6
 TT      421.4       462.2       457.6       189.4       201.3       197.4
 FF      334.0       373.8       361.5       146.9       156.1       151.5
 ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The timing of both levels was signed off with a transition of at most 90 ps
+at every pin of their clock networks, the clock pins included, which every
+SDC states as ``set_max_transition -clock_path 90``. The project's clock-slew
+check (``make check-clock-slew``) reads the slew at each such pin of the final
+layouts, in each mode at SS and FF, and fails where one is over the limit.
+Inside the block the top's tree drives the banks' clock pins, and the top's
+sessions of the check include them. The table gives, for each level, the
+clock-pin slew that its timing relies on, the worst slew that the check
+measured (run K1, commit 55fc010, the same in both modes) and the
+``max_transition`` that the level's Liberty views give its clock pins.
+
+======  ======================  =====  ==========  ==========  ==========================
+Level   Clock pins              Limit  Worst, SS   Worst, FF   Liberty ``max_transition``
+======  ======================  =====  ==========  ==========  ==========================
+bank    ``core_clk``            90 ps  61.6 ps     41.9 ps     224 ps
+top     ``core_clk``,           90 ps  76.1 ps     64.2 ps     204 ps (``core_clk``),
+        ``fab_clk``                                            225 ps (``fab_clk``)
+======  ======================  =====  ==========  ==========  ==========================
+
+The views' figures come from the view writer, and no timing of the block was
+signed off at them. The chip must therefore hold ``core_clk`` and ``fab_clk``
+at the block's pins to 90 ps, and not to the 204 ps and 225 ps that a tool
+reading only the views would allow.
 
 
 ======
@@ -247,15 +272,13 @@ scan shift at 100 MHz is timed by sign-off on the layout with
 Every SDC of both levels, in both modes, carries the design rules that the
 specification derives (Budgets, Design rules). The table gives each limit and
 the worst figure at SS on the final layouts. Data transition and fanout are
-those of the sign-off runs R10 and R11, and the clock-path transition is that
-of the clock-slew check, run K1, which reads every pin of each clock network.
+those of the sign-off runs R10 and R11. The clock-path transition limit and
+its figures are given in Clocks.
 
 =======================  ============================  =========  =========
 Rule                     SDC command                   Bank       Top
 =======================  ============================  =========  =========
 data transition          ``set_max_transition 227``    128.9 ps   129.4 ps
-clock-path transition    ``set_max_transition``        61.6 ps    76.1 ps
-                         ``-clock_path 90``
 fanout                   ``set_max_fanout 32``         32         32
 =======================  ============================  =========  =========
 
@@ -273,15 +296,16 @@ For flat timing across both levels the chip can read the final netlists and
 parasitics of both levels (``6_final.v`` and ``6_final.spef`` in
 ``build/soria_fh`` and ``build/soria_bank``), as ``make flat-timing`` does.
 The hand-off package holds the same files. A fresh session that times the
-top from the package alone, one corner a session, agrees with sign-off within
-0.9 ps, because the package's SPEF is sign-off's extraction. The table gives
-the top's worst slacks on the layouts built from commit 55fc010, in ps.
+top from the package alone, with its own SDC, one corner a session, agrees
+with sign-off within 0.1 ps, because the package's SPEF is sign-off's
+extraction and its reference pins lie at the mean (Constraints). The table
+gives the top's worst slacks on the layouts built from commit 55fc010, in ps.
 
 =================  ===============  ===============  ===============
-Figure             Sign-off (R11)   Flat (F5)        Package (H2)
+Figure             Sign-off (R11)   Flat (F5)        Package (H3)
 =================  ===============  ===============  ===============
 Setup at SS        +9.7             +9.5             +9.8
-Hold at FF         +4.8             +5.7             +5.7
+Hold at FF         +4.8             +5.7             +4.7
 =================  ===============  ===============  ===============
 
 Inside the banks the flat timing reads +7.8 ps of hold at FF, and the bank's
@@ -289,6 +313,68 @@ own sign-off (run R10) reads +20.9 ps of setup at SS and +6.8 ps of hold at
 FF. The bank's port registers and the top's registers on the same paths are
 clocked within 18.6 ps of each other at SS and 22.0 ps at FF (run F5),
 against the 30 ps of the specification (Budgets, Clock budget).
+
+
+===========
+Constraints
+===========
+
+The package holds one SDC for each level and mode: ``soria_bank.func.sdc``,
+``soria_bank.shift.sdc``, ``soria_fh.func.sdc`` and ``soria_fh.shift.sdc``.
+Each reads alone and sources no file. ``make handoff`` generates them with
+``scripts/handoff_sdc.tcl`` from the project's SDCs of the same names and
+the final netlist and SPEF that it packages. Three things are resolved in
+them, and every other line is the project's:
+
+* The port budgets' reference. The project's SDCs take it from the sign-off
+  command's helper ``at_mean_arrival``, which the package does not hold. The
+  generated SDCs give its result as literal options,
+  ``-clock CLOCK -reference_pin [get_pins {PIN}]``, with the pin named as in
+  the netlist.
+* The clocks are propagated (``set_propagated_clock [all_clocks]``), as the
+  helper does on a built tree.
+* The driving cells of ``soria_bank.drivers.sdc`` and ``soria_fh.drivers.sdc``
+  (``BUFx4_ASAP7_75t_R`` at every input) are set in the SDC itself. The
+  project keeps them in a file of their own so that the timing views can be
+  written without them. The package's views are written already, and an SDC
+  that sources a neighbour depends on how a tool reads it and on both files
+  staying together.
+
+Written back by the timer, each generated SDC gives the same constraints as
+the project's SDC read with the helper, apart from the reference pins (run
+H3). The generator loads SS and FF together and takes the register nearest
+the mean arrival at both corners. Sign-off times each corner in a session of
+its own and takes the register nearest the mean at that corner, and on these
+layouts it takes another register at each. A register taken at SS alone lies
+up to 1.8 ps from the mean at FF. The table gives the reference pins of the
+layouts built from commit 55fc010 (run H3), which are the same in both modes,
+and the distance of each pin's arrival (the midpoint of early and late) from
+the mean at each corner.
+
+=====  ============  ============================================================  ========  ========
+Level  Clock         Reference pin                                                 SS        FF
+=====  ============  ============================================================  ========  ========
+bank   ``core_clk``  ``u_event.data_q[79]$_DFF_P_/CLK``                            -0.07 ps  +0.02 ps
+top    ``core_clk``  ``g_lane[2].u_ingress.stage1_partial_b_q[36]$_DFFE_PP_/CLK``  +0.00 ps  -0.04 ps
+top    ``fab_clk``   ``u_bridge_fab.staging_data_q[87]$_DFFE_PP_/CLK``             -0.03 ps  +0.01 ps
+=====  ============  ============================================================  ========  ========
+
+A ``-max`` delay counts from the late arrival at the reference pin and a
+``-min`` delay from the early one. Against the registers that sign-off took
+at each corner (runs R10 and R11), read in sign-off's timer, these arrivals
+differ by at most 0.23 ps at FF and 1.95 ps at SS, where the early and late
+arrivals of registers near the mean lie further apart. The generator stops
+when a reference pin lies more than 1 ps from the mean at either corner.
+
+Each SDC's header names the netlist and SPEF that it was generated from, with
+their SHA-256 sums, which the manifest gives for the package's copies too.
+Its reference pins name registers of that netlist, so the SDC must be
+generated again, with ``make handoff``, whenever either level's layout
+changes. ``HANDOFF_BANK_DIR`` and ``HANDOFF_TOP_DIR`` name layout folders
+other than ``build/soria_bank`` and ``build/soria_fh``, such as that of an
+ECO. ``make handoff-timing`` times both levels in both modes at SS and FF
+from the package alone, and stops when an SDC sources a file from outside the
+package or leaves a clock ideal.
 
 
 ==============
@@ -396,8 +482,9 @@ estimated on the signed-off layout, with the run that reported it.
    * - Flat timing
      - Sign-off times the top with the banks as their Liberty views. Flat
        timing of both levels ran at SS and FF in both modes, not at TT. The
-       package's fresh session timed the func mode only, at SS and FF.
-     - F5 and H2, commit 55fc010
+       package's fresh session timed both levels in both modes at SS and FF,
+       not at TT.
+     - F5 and H3, commit 55fc010
    * - Power
      - The activity comes from a run without cell delays, so glitch power is
        left out.

@@ -48,6 +48,7 @@ K1     55fc010     both   clock slew      n/a     n/a       n/a    n/a       n/a
 R11    55fc010     top    sign-off        +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`c2_closure`
 H2     55fc010     top    hand-off        +9.8    0         +5.7   n/a       n/a    n/a         :doc:`h1_handoff_package`
 REL1   a056646     both   release         +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`rel1_release`
+H3     55fc010     both   hand-off        +9.8    0         +4.7   n/a       n/a    n/a         :doc:`h3_standalone_sdc`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -238,6 +239,17 @@ meets every path with the boundary clocks within 18.6 ps at SS and 22.0 ps
 at FF, and the clock-slew check (K1) passes on both levels. The record is in
 :doc:`c2_closure`.
 
+12. Stand-alone SDCs in the hand-off package
+============================================
+
+The package's SDCs sourced the sign-off command's helper, which the package
+does not hold. ``make handoff`` now generates them from the layouts it
+packages, with each port budget's reference pin written out, and ``make
+handoff-timing`` reads only them, both levels in both modes. On the layouts
+of R10 and R11 (run H3) the top reads +9.8 ps of setup at SS and +4.7 ps of
+hold at FF, against +9.7 and +4.8 ps at sign-off. The record is in
+:doc:`h3_standalone_sdc`.
+
 .. toctree::
    :hidden:
 
@@ -252,3 +264,4 @@ at FF, and the clock-slew check (K1) passes on both levels. The record is in
    x1_extraction_correlation
    c2_closure
    rel1_release
+   h3_standalone_sdc

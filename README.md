@@ -108,7 +108,9 @@ need, is given in the specification, section Floorplan, East-edge pin order.
 `make layout flat-timing handoff` collects into `build/handoff/` the GDS, LEF,
 Liberty at three corners, final netlist, SPEF and SDCs of both levels, the
 flat timing reports and the integration notes (`doc/integration.rst`), with a
-manifest of sizes and SHA-256 sums. `make handoff-timing` times the top from
-that package alone (run H2). The integration notes give what the chip needs
+manifest of sizes and SHA-256 sums. Its SDCs are generated from the layouts
+packaged, with the port budgets' reference pins written out, and read without
+the sign-off command. `make handoff-timing` times both levels in both modes
+from that package alone (run H3). The integration notes give what the chip needs
 from the block, from its outline and clock arrival to its power feed and
 timing views.
