@@ -369,7 +369,7 @@ Offset         Register           Access  Needs core  Reset       Contents
 0x100 + 16L    ``LANE_ACCEPTED``  RO      yes         0           records taken on lane L
 0x104 + 16L    ``LANE_DROPPED``   RO      yes         0           records of categories not looked up
 0x108 + 16L    ``LANE_BAD``       RO      yes         0           bad records
-0x10C + 16L    ``LANE_STALLED``   RO      yes         0           stall cycles
+0x10C + 16L    ``LANE_STALLED``   RO      yes         0           records held off on lane L
 0x200 + 16B    ``BANK_HITS``      RO      yes         0           hits of bank B
 0x204 + 16B    ``BANK_MISSES``    RO      yes         0           misses of bank B
 0x208 + 16B    ``BANK_WRITES``    RO      yes         0           commits carried out in bank B
@@ -393,10 +393,14 @@ Counters
 
 Every counter is 32 bits wide, counts up by one per event in the core domain,
 and wraps from 2^32 - 1 to 0. ``LANE_ACCEPTED`` counts every record taken,
-whatever its category. ``LANE_STALLED`` counts the ``core_clk`` cycles in which
-the lane is stalled and its held request still has no credit. The last cycle
-of each stall, in which the credit has returned, is not counted, so a stall of
-n cycles adds n - 1. ``BANK_HITS`` counts the events of the bank's lane. Once
+whatever its category. ``LANE_STALLED`` counts the ``core_clk`` edges at
+which ``rxL_valid`` is high and ``rxL_ready`` is low while the core is out of
+reset, so it equals the number of times that the framer finds its record held
+off at the port. The core is out of reset from the fourth ``core_clk`` edge
+after ``core_rst_n`` rises, with the pin changing clear of the edges, until
+the next core reset clears the counter. Edges in the table clear after a reset
+count, because ``rxL_ready`` is low then. An edge shows in the counter one
+cycle after it. ``BANK_HITS`` counts the events of the bank's lane. Once
 the pipeline is empty, the hits and misses of all banks add up to the records
 accepted on all lanes less those dropped and bad. A counter read returns the
 counter's value at one ``core_clk`` edge between the address phase and the end
@@ -651,3 +655,23 @@ resource, or states that the order is free.
        are unaffected.
    * - A commit or counter read in flight at a reset
      - As the bridge table in Resets gives.
+
+
+=========
+Revisions
+=========
+
+The table lists the revisions of this specification and what changed at the
+ports and registers.
+
+========  ==================================================================
+Revision  Change
+========  ==================================================================
+1.0       First release.
+1.1       ``LANE_STALLED`` counts the edges at which the lane's record is held
+          off at the port (``rxL_valid`` high, ``rxL_ready`` low) while the
+          core is out of reset. In 1.0 it counted the cycles in which the
+          lane was stalled and its held request had no credit, less the last
+          cycle of each stall, and no edge of the table clear. Everything
+          else, the latency included, is unchanged.
+========  ==================================================================
