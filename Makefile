@@ -18,8 +18,8 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # Landing checks
 # The function checks of both levels, the bank's flow through placement with
 # its gate, the equivalence of the placed bank with the RTL, the early
-# sign-off of both placed levels, and the project's own floorplan, scan and
-# four-state checks.
+# sign-off of both placed levels, the project's own floorplan, scan and
+# four-state checks, and the RTL and bench of the ECO's patched copy.
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
@@ -35,10 +35,16 @@ ci:
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \
-	  xcheck         "$(MAKE) xcheck"
+	  xcheck         "$(MAKE) xcheck" \
+	  function-eco   "$(MAKE) eco-source && $(SIGNOFF) run signoff/soria_fh_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-eco -j 8"
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco1.mk
+
+# The top as shipped: release 1.1 ships the ECO on the release 1.0 top.
+# SHIPPED_TOP_DIR=$(BUILD)/soria_fh gives the checks below on release 1.0.
+SHIPPED_TOP_DIR ?= $(ECO_DIR)
 
 # Floorplan and scan targets of both placed levels
 # OpenROAD reads the two DEFs into databases of their own, which the router
@@ -54,6 +60,7 @@ check-floorplan: $(BUILD)/$(BANK)/5_place.odb $(BUILD)/$(TOP)/5_place.odb $(BANK
 	  status=$$?; grep -v '^\[INFO ODB' $(BUILD)/check_floorplan.log; exit $$status
 
 include tools/scan_sim.mk
+include tools/eco.mk
 
 # Flat timing of both levels
 # One session for each mode and corner, side by side, each with the top's and
@@ -81,7 +88,7 @@ flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
 	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR)/$* \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP).$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  BANK_NETLIST=$(BUILD)/$(BANK)/6_final.v BANK_SPEF=$(BUILD)/$(BANK)/6_final.spef \
-	  TOP_NETLIST=$(BUILD)/$(TOP)/6_final.v TOP_SPEF=$(BUILD)/$(TOP)/6_final.spef \
+	  TOP_NETLIST=$(SHIPPED_TOP_DIR)/6_final.v TOP_SPEF=$(SHIPPED_TOP_DIR)/6_final.spef \
 	  $(TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$*/flat.log 2>&1 \
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(FLAT_DIR)/$*/flat.log | head -20; exit 1; }
 
@@ -115,12 +122,14 @@ check-clock-slew:
 	  cat $(SLEW_DIR)/summary.txt; exit $$status
 
 slew_word = $(word $(2),$(subst -, ,$(1)))
+slew_level_dir = $(if $(filter $(TOP),$(1)),$(SHIPPED_TOP_DIR),$(BUILD)/$(1))
 
 clock-slew-%: scripts/check_clock_slew.tcl flow/corners.tcl
 	@mkdir -p $(SLEW_DIR)/$*
 	@SLEW_LEVEL=$(call slew_word,$*,1) SLEW_MODE=$(call slew_word,$*,2) SLEW_CORNER=$(call slew_word,$*,3) \
 	  SLEW_SDC=constraints/$(call slew_word,$*,1).$(call slew_word,$*,2).sdc SLEW_DIR=$(SLEW_DIR)/$* SLEW_LIMIT=$(SLEW_LIMIT) \
-	  SLEW_NETLIST=$(BUILD)/$(call slew_word,$*,1)/6_final.v SLEW_SPEF=$(BUILD)/$(call slew_word,$*,1)/6_final.spef \
+	  SLEW_NETLIST=$(call slew_level_dir,$(call slew_word,$*,1))/6_final.v \
+	  SLEW_SPEF=$(call slew_level_dir,$(call slew_word,$*,1))/6_final.spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter $(TOP)-%,$*),BLOCK_LEFS=$(BANK_LEF) BLOCK_LIBS=$(BANK_LIB)) \
 	  $(TIMER) -no_init -no_splash -threads 1 -exit scripts/check_clock_slew.tcl >$(SLEW_DIR)/$*/slew.log 2>&1 \
 	  || { grep -A 10 -e '^Error' -e '^\[ERROR' $(SLEW_DIR)/$*/slew.log | head -10; exit 1; }
@@ -149,7 +158,7 @@ drc-coverage-%: scripts/drc_coverage.py
 .PHONY: check-targets
 
 TARGETS_BANK_DEF ?= $(BUILD)/$(BANK)/6_final.def
-TARGETS_TOP_DEF  ?= $(BUILD)/$(TOP)/6_final.def
+TARGETS_TOP_DEF  ?= $(SHIPPED_TOP_DIR)/6_final.def
 TARGETS_REPORT   ?= $(BUILD)/$(BANK)/reports/floorplan.rpt
 TARGETS_DIR      ?= $(BUILD)/check_targets
 
@@ -171,7 +180,7 @@ check-targets: scripts/check_targets.tcl
 
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_BANK_DIR ?= $(BANK_DIR)
-HANDOFF_TOP_DIR  ?= $(TOP_DIR)
+HANDOFF_TOP_DIR  ?= $(SHIPPED_TOP_DIR)
 HANDOFF_REPORTS  := flat setup hold $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
 HANDOFF_FLAT     := summary.txt $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_REPORTS:%=$(session)/%.rpt))
 
@@ -254,26 +263,27 @@ handoff-timing-%: scripts/handoff_timing.tcl
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(HANDOFF_TIMING_DIR)/$*/timing.log | head -20; exit 1; }
 
 # Sign-off
-# Both levels from the RTL to GDS and views, the sign-off command on the bank
-# and then on the top (which needs the bank's passing run), and the project's
-# own checks on the final layouts. Every step runs, and the summary counts
-# the failures. SIGNOFF_FLAGS=--release applies the release bars.
+# Both levels from the RTL to GDS and views, the ECO on the release 1.0 top,
+# the sign-off command on the bank and then on the top as shipped (which
+# needs the bank's passing run), and the project's own checks on the final
+# layouts. Every step runs, and the summary counts the failures.
+# SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
 
 SIGNOFF_DIR   := $(BUILD)/signoff-all
 SIGNOFF_FLAGS ?=
 
-layout: finish-bank views-bank finish-top views-top
+layout: finish-bank views-bank finish-top views-top eco
 
 signoff: layout
 	scripts/run_checks.sh $(SIGNOFF_DIR) \
 	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8 $(SIGNOFF_FLAGS)" \
-	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8 $(SIGNOFF_FLAGS)" \
+	  signoff-top    "$(SIGNOFF) run signoff/soria_fh_eco1.toml -j 8 $(SIGNOFF_FLAGS)" \
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
-	  equiv-top      "$(MAKE) equiv-top-final" \
+	  equiv-top      "$(MAKE) equiv-top-eco" \
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
-	  scan-top       "$(MAKE) scan-sim-top" \
-	  xcheck         "$(MAKE) xcheck"
+	  scan-top       "$(MAKE) scan-sim-top-eco" \
+	  xcheck         "$(MAKE) xcheck-eco"
