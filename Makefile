@@ -19,7 +19,8 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # The function checks of both levels, the bank's flow through placement with
 # its gate, the equivalence of the placed bank with the RTL, the early
 # sign-off of both placed levels, the project's own floorplan, scan and
-# four-state checks, and the RTL and bench of the ECO's patched copy.
+# four-state checks, the RTL and bench of the ECO's patched copy, and that
+# bench failing on the release's RTL.
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
@@ -36,7 +37,8 @@ ci:
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \
 	  xcheck         "$(MAKE) xcheck" \
-	  function-eco   "$(MAKE) eco-source && $(SIGNOFF) run signoff/soria_fh_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-eco -j 8"
+	  function-eco   "$(MAKE) eco-source && $(SIGNOFF) run signoff/soria_fh_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-eco -j 8" \
+	  eco-bench-1.0  "$(MAKE) eco-bench-on-release"
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -143,6 +145,7 @@ DRC_JOBS   ?= 4
 PYTHON_EXE ?= python3
 DRC_DIE_soria_bank := 114.48 126.63
 DRC_DIE_soria_fh   := 557.28 348.30
+DRC_DIE_soria_fh_eco1 := $(DRC_DIE_soria_fh)
 
 drc-seeds-%:
 	@for seed in $(DRC_SEEDS); do \

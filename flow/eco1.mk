@@ -28,8 +28,26 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) $(ECO_COPIED)
 	sed -i -E 's#"((rtl|tb|model)/[^"]*)"#"$(ECO_SOURCE)/\1"#' $(ECO_SOURCE)/design.json
 	test $$(grep -c '"$(ECO_SOURCE)/' $(ECO_SOURCE)/design.json) -gt 20
 
-.PHONY: eco-source
+.PHONY: eco-source eco-bench-on-release
 eco-source: $(ECO_SOURCE)/design.json
+
+# The ECO's bench on the release's RTL
+# The copy keeps the patched bench and model and takes the release's RTL
+# back. The bench must fail there, since it checks LANE_STALLED exactly.
+ECO_RELEASE_RTL := $(BUILD)/eco1_release_rtl
+
+eco-bench-on-release: $(ECO_SOURCE)/design.json
+	rm -rf $(ECO_RELEASE_RTL)
+	cp -r $(ECO_SOURCE) $(ECO_RELEASE_RTL)
+	rm -rf $(ECO_RELEASE_RTL)/rtl
+	cp -r rtl $(ECO_RELEASE_RTL)/rtl
+	sed -i 's#"$(ECO_SOURCE)/#"$(ECO_RELEASE_RTL)/#' $(ECO_RELEASE_RTL)/design.json
+	$(SIGNOFF) run signoff/soria_fh_eco1.toml -D eco_source=$(ECO_RELEASE_RTL) --only bench \
+	  --out $(BUILD)/eco1_bench_on_release -j 8 >$(BUILD)/eco1_bench_on_release.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) +bench|^ +fail' $(BUILD)/eco1_bench_on_release.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL  bench' $(BUILD)/eco1_bench_on_release.log; then \
+	    echo "eco-bench-on-release: the bench fails on the release's RTL, as it must"; \
+	  else echo "eco-bench-on-release: the bench did not fail on the release's RTL"; exit 1; fi
 
 # Patched RTL synthesized as the release was (tools/eco.mk)
 ECO_SYNTH := $(ECO_SOURCE)/build/soria_fh/1_synth.v

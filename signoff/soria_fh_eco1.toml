@@ -7,10 +7,15 @@
 # layout is the ECO on the released top's final database. The rest is as in
 # soria_fh.toml.
 include = "signoff/soria_fh.limits.toml"
-design  = "build/eco1_source/design.json"
+design  = "$eco_source/design.json"
+
+# make eco-bench-on-release points eco_source at a copy with the release's
+# RTL, on which the ECO's bench must fail.
+[vars]
+eco_source = "build/eco1_source"
 
 [files]
-synth = "build/eco1_source/build/soria_fh/1_synth.v"
+synth = "$eco_source/build/soria_fh/1_synth.v"
 def   = "build/soria_fh_eco1/6_final.def"
 gds   = "build/soria_fh_eco1/6_final.gds"
 
