@@ -48,9 +48,17 @@ $(SCAN_DIR)/soria_fh_eco1/6_final.v: $(ECO_DIR)/6_final.v
 	mkdir -p $(@D)
 	grep -v -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $< >$@
 
-scan-sim-top-eco: $(SCAN_DIR)/soria_fh_eco1/6_final.v $(SCAN_DIR)/soria_bank/5_place.v $(SCAN_DIR)/cells.v
+# The tree stage sized every clock gate of the top up to x4, the same
+# function as the x1 cell whose model the placed netlist uses.
+$(SCAN_DIR)/soria_fh_eco1/ICGx4_ASAP7_75t_R.sv: model/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_R/ICGx4_ASAP7_75t_R/g' $< >$@
+
+scan-sim-top-eco: $(SCAN_DIR)/soria_fh_eco1/6_final.v $(SCAN_DIR)/soria_bank/5_place.v $(SCAN_DIR)/cells.v \
+    $(SCAN_DIR)/soria_fh_eco1/ICGx4_ASAP7_75t_R.sv
 	$(call scan_run,soria_fh_scan_tb, \
 	  $(SCAN_BENCH) tests/scan/soria_fh_scan_tb.sv $< $(SCAN_DIR)/soria_bank/5_place.v $(SCAN_MODELS) \
+	  $(SCAN_DIR)/soria_fh_eco1/ICGx4_ASAP7_75t_R.sv \
 	  +chains=$(ECO_DIR)/reports/scan_chains.txt \
 	  +bank_chains=$(BUILD)/soria_bank/reports/scan_chains.txt, \
 	  $(SCAN_DIR)/soria_fh_eco1/scan_sim.log)
