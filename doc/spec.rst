@@ -62,9 +62,12 @@ holds it in its table-write holding register, which has priority over every
 lane at the arbiter. The bank's ``tw_done`` pulse returns to the bridge, which
 then acknowledges the fabric side.
 
-Counter events (records taken, dropped and bad, stall cycles, hits, misses and
-table writes) are counted at the top in the core domain and read over the same
-bridge.
+Counter events (records taken, dropped and bad, records held off at the
+port, hits, misses and table writes) are counted at the top in the core domain
+and read over the same bridge. From release 1.1 each ingress lane registers
+the held-off record (``rxN_valid`` high, ``rxN_ready`` low) beside its ready
+register, and that register drives the lane's ``LANE_STALLED`` counter. In
+release 1.0 the crossbar's stall register did.
 
 
 ======================
@@ -133,8 +136,8 @@ spine transport     table-write bus with one pipeline register at the spine midd
 egress              event output registers for the eight lanes
 AHB bridge          AHB-Lite slave on ``fab_clk``, table word staging, request and
                     acknowledge crossing to ``core_clk``, settling counter
-counters            records accepted, dropped by category and bad, and stall cycles
-                    for each lane, hits, misses and table writes for each bank
+counters            records accepted, dropped by category, bad and held off for each
+                    lane, hits, misses and table writes for each bank
 reset and test      reset synchronizer, reset pipeline to the banks, core-ready flag,
                     ``test_mode`` bypass
 ==================  =================================================================

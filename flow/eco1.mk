@@ -94,9 +94,21 @@ $(ECO_DIR)/reports/final.png: $(ECO_DIR)/6_final.def flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl >$(ECO_DIR)/logs/final_image.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/final_image.log; exit 1; }
 
-.PHONY: eco-edit eco-repair eco-finish eco-views eco
+# Picture of the changed area for runs/: the new cells in red on the GDS
+$(ECO_DIR)/reports/eco1_cells.txt: $(ECO_DIR)/6_final.def flow/eco1/cells.tcl
+	LEVEL_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BANK_LEF)" BOXES_FILE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco1/cells.tcl >$(ECO_DIR)/logs/eco1_cells.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco1_cells.log; exit 1; }
+
+runs/soria_fh_eco1_change.png: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/eco1_cells.txt flow/eco1/picture.py
+	$(KLAYOUT) -zz -r flow/eco1/picture.py -rd gds=$(ECO_DIR)/6_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd boxes_file=$(ECO_DIR)/reports/eco1_cells.txt -rd out_file=$@ >$(ECO_DIR)/logs/eco1_picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco1_picture.log; exit 1; }
+
+.PHONY: eco-edit eco-repair eco-finish eco-views eco eco-picture
 eco-edit:   $(ECO_DIR)/1_edit.odb
 eco-repair: $(ECO_DIR)/2_repair.odb
 eco-finish: $(ECO_DIR)/6_final.gds $(ECO_DIR)/reports/final.png
 eco-views:  $(ECO_DIR)/views/soria_fh.lef $(foreach corner,slow typical fast,$(ECO_DIR)/views/soria_fh_$(corner).lib)
 eco:        eco-source $(ECO_SYNTH) eco-finish eco-views
+eco-picture: runs/soria_fh_eco1_change.png
