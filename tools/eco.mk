@@ -2,7 +2,7 @@
 # eco.mk : gatesyn, eqcheck and poppy runs of the LANE_STALLED ECO
 # =============================================================================
 
-.PHONY: equiv-top-eco scan-sim-top-eco xcheck-eco
+.PHONY: equiv-top-eco-synth equiv-top-eco scan-sim-top-eco xcheck-eco
 
 # Patched RTL synthesized by the release's script, in the copy
 $(ECO_SYNTH): $(ECO_SOURCE)/design.json
@@ -10,36 +10,52 @@ $(ECO_SYNTH): $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE) && FLOW_HOME=$(FLOW_HOME) $(SYNTH) tools/synth.tcl soria_fh >build/soria_fh/1_synth.log 2>&1
 	grep -h FLOW-040 $(@D)/1_synth.log
 
-# Final ECO netlist against the patched RTL
-# As equiv-top-final, with the copy's RTL and synthesis hints, the hash
-# registers brought out by name, and the fill and tap cells dropped.
-ECO_EQUIV_DIR := $(EQUIV_DIR)/equiv-top-eco
-ECO_EQUIV_RTL := $(addprefix $(ECO_SOURCE)/,$(EQUIV_RTL_soria_fh))
+# Final ECO netlist against the patched RTL, in two proofs
+# The synthesis hints lead from the patched RTL to the patched copy's own
+# netlist, not to the ECO's, which descends from the release's netlist; with
+# either hint set a direct proof found no relation between the registers. So
+# the patched netlist is first proved equal to the patched RTL with its hints,
+# and the ECO netlist is then proved equal to the patched netlist without
+# hints. Both bring out the 44 hash registers by name.
+ECO_EQUIV_SYNTH_DIR := $(EQUIV_DIR)/equiv-top-eco-synth
+ECO_EQUIV_DIR       := $(EQUIV_DIR)/equiv-top-eco
+ECO_EQUIV_RTL       := $(addprefix $(ECO_SOURCE)/,$(EQUIV_RTL_soria_fh))
+ECO_EQUIV_INPUTS    := tools/equiv/soria_fh.yaml.in tools/equiv/remove_port.tcl tools/equiv/soria_fh.observe \
+  tools/equiv/observe.tcl tools/equiv/check_observed.tcl
 
-equiv-top-eco: $(ECO_DIR)/6_final.v $(ECO_SYNTH) tools/equiv/soria_fh.yaml.in tools/equiv/remove_port.tcl \
-    tools/equiv/soria_fh.observe tools/equiv/observe.tcl tools/equiv/check_observed.tcl
-	rm -rf $(ECO_EQUIV_DIR)/in
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	grep -v -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $(ECO_DIR)/6_final.v >$(ECO_EQUIV_DIR)/6_final.v
-
-	$(SYNTH) ref --top soria_fh --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS_soria_fh)) $(EQUIV_REF_soria_fh) \
-	  --remove-port scan_out --findings $(ECO_EQUIV_DIR)/in/ref.findings -o $(ECO_EQUIV_DIR)/in/ref.v \
-	  $(ECO_EQUIV_RTL) >$(ECO_EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
-
-	tclsh tools/equiv/remove_port.tcl soria_fh $(ECO_EQUIV_DIR)/6_final.v $(ECO_EQUIV_DIR)/in/netlist.v scan_out
-	cp -r $(ECO_SOURCE)/build/soria_fh/1_synth.hints $(ECO_EQUIV_DIR)/in/hints
-	tclsh tools/equiv/observe.tcl reference soria_fh $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/in/ref.v tools/equiv/soria_fh.observe
-	tclsh tools/equiv/observe.tcl netlist soria_fh $(ECO_EQUIV_DIR)/in/netlist.v $(ECO_EQUIV_DIR)/in/netlist.v tools/equiv/soria_fh.observe
-
+# Job file of one proof: folder, with or without hints
+define eco_equiv_run
 	@{ echo "# Generated from tools/equiv/soria_fh.yaml.in by tools/eco.mk"; \
 	  sed -e "s|@LIBERTY_FILES@|$(call equiv_yaml_list,$(EQUIV_LIBS_soria_fh))|" \
 	      -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-	      -e "s|@WALL_S@|$(EQUIV_WALL_S)|" tools/equiv/soria_fh.yaml.in; } >$(ECO_EQUIV_DIR)/job.yaml
+	      -e "s|@WALL_S@|$(EQUIV_WALL_S)|" $(if $(2),,-e "/^hints:/d") tools/equiv/soria_fh.yaml.in; } >$(1)/job.yaml
+	cd $(1) && $(EQUIV) --config job.yaml >equiv.out 2>&1; \
+	  status=$$?; grep -h -o 'Verdict: .*' $(1)/equiv.out; exit $$status
+	tclsh tools/equiv/check_observed.tcl $(1) soria_fh tools/equiv/soria_fh.observe
+endef
 
-	cd $(ECO_EQUIV_DIR) && $(EQUIV) --config job.yaml >equiv.out 2>&1; \
-	  status=$$?; grep -h -o 'Verdict: .*' $(ECO_EQUIV_DIR)/equiv.out; exit $$status
-	tclsh tools/equiv/check_observed.tcl $(ECO_EQUIV_DIR) soria_fh tools/equiv/soria_fh.observe
+equiv-top-eco-synth: $(ECO_SYNTH) $(ECO_EQUIV_INPUTS)
+	rm -rf $(ECO_EQUIV_SYNTH_DIR)
+	mkdir -p $(ECO_EQUIV_SYNTH_DIR)/in
+	$(SYNTH) ref --top soria_fh --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS_soria_fh)) $(EQUIV_REF_soria_fh) \
+	  --remove-port scan_out --findings $(ECO_EQUIV_SYNTH_DIR)/in/ref.findings -o $(ECO_EQUIV_SYNTH_DIR)/in/ref.v \
+	  $(ECO_EQUIV_RTL) >$(ECO_EQUIV_SYNTH_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(ECO_EQUIV_SYNTH_DIR)/ref.log; exit 1; }
+	tclsh tools/equiv/remove_port.tcl soria_fh $(ECO_SYNTH) $(ECO_EQUIV_SYNTH_DIR)/in/netlist.v scan_out
+	cp -r $(ECO_SOURCE)/build/soria_fh/1_synth.hints $(ECO_EQUIV_SYNTH_DIR)/in/hints
+	tclsh tools/equiv/observe.tcl reference soria_fh $(ECO_EQUIV_SYNTH_DIR)/in/ref.v $(ECO_EQUIV_SYNTH_DIR)/in/ref.v tools/equiv/soria_fh.observe
+	tclsh tools/equiv/observe.tcl netlist soria_fh $(ECO_EQUIV_SYNTH_DIR)/in/netlist.v $(ECO_EQUIV_SYNTH_DIR)/in/netlist.v tools/equiv/soria_fh.observe
+	$(call eco_equiv_run,$(ECO_EQUIV_SYNTH_DIR),hints)
+
+equiv-top-eco: equiv-top-eco-synth $(ECO_DIR)/6_final.v
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	cp $(ECO_EQUIV_SYNTH_DIR)/in/netlist.v $(ECO_EQUIV_DIR)/in/ref.v
+	cp $(ECO_EQUIV_SYNTH_DIR)/in/ref.v.boxes $(ECO_EQUIV_DIR)/in/ref.v.boxes
+	grep -v -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $(ECO_DIR)/6_final.v >$(ECO_EQUIV_DIR)/6_final.v
+	tclsh tools/equiv/remove_port.tcl soria_fh $(ECO_EQUIV_DIR)/6_final.v $(ECO_EQUIV_DIR)/in/netlist.v scan_out
+	tclsh tools/equiv/observe.tcl netlist soria_fh $(ECO_EQUIV_DIR)/in/netlist.v $(ECO_EQUIV_DIR)/in/netlist.v tools/equiv/soria_fh.observe
+	$(call eco_equiv_run,$(ECO_EQUIV_DIR),)
 
 # Scan shift of the ECO top through every chain, the changed ones included,
 # with the chains as the ECO's finish stage walked them. The final netlist
