@@ -30,3 +30,19 @@ soria_fh,setup_slack_ns,0.009653
 soria_fh,synth_cells,23359
 soria_fh,timed_endpoints,43953
 soria_fh,wire_length_um,1.115e+06
+soria_fh_eco1,bench_latency_cycles,10
+soria_fh_eco1,bench_latency_spread_cycles,0
+soria_fh_eco1,bench_lookups_per_kcycle,3999
+soria_fh_eco1,cell_area_um2,6392.67
+soria_fh_eco1,core_area_um2,194101
+soria_fh_eco1,die_area_um2,194101
+soria_fh_eco1,excepted_endpoints,733
+soria_fh_eco1,exceptions,15
+soria_fh_eco1,hold_slack_ns,0.005584
+soria_fh_eco1,max_delays_ns,12.8
+soria_fh_eco1,period_ns,0.8
+soria_fh_eco1,power_mw,183.974
+soria_fh_eco1,setup_slack_ns,0.009756
+soria_fh_eco1,synth_cells,23470
+soria_fh_eco1,timed_endpoints,43953
+soria_fh_eco1,wire_length_um,1.11546e+06
