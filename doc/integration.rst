@@ -7,9 +7,14 @@ placements of the hardened bank ``soria_bank`` and its own logic along a
 horizontal spine, and it is delivered as a merged GDS, a LEF abstract, a
 final netlist, and Liberty views with parasitics at three corners. Each
 figure below names the run that measured it, as the run log in ``runs/``
-records it, and is replaced when the design is signed off again. The figures
-are those of the layouts built from commit 55fc010, which runs R10 (bank) and
-R11 (top) signed off.
+records it, and is replaced when the design is signed off again. The block
+is handed off as release 1.1: the bank built from commit 55fc010, which run
+R10 signed off, and the top of that commit with the ``LANE_STALLED`` ECO
+(run E2), which runs R12 and R12b signed off. The ECO adds 24 cells and
+removes 9 near the west end of the spine and moves no other cell, so the
+outline, the pins and the clock tree are those of release 1.0, and figures
+measured on the release 1.0 top (runs R11, H3) stand where the table says
+so.
 
 
 ================
@@ -73,7 +78,8 @@ with the chip's own.
 The table gives the insertion delay of a rising edge from each clock pin to
 the block's registers. The earliest and latest figures are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the timing
-views of the top built from commit 55fc010, at a slew of 20 ps at the pin.
+views of the top built from commit 55fc010, at a slew of 20 ps at the pin;
+the ECO top's views give the same figures to the 0.01 ps of the tables.
 The views give them for slews from 0 to about 204 ps on ``core_clk`` and to
 about 225 ps on ``fab_clk``. The mean is the arrival that run R11 measured on
 the same layout, which counts from the
@@ -98,7 +104,8 @@ layouts, in each mode at SS and FF, and fails where one is over the limit.
 Inside the block the top's tree drives the banks' clock pins, and the top's
 sessions of the check include them. The table gives, for each level, the
 clock-pin slew that its timing relies on, the worst slew that the check
-measured (run K1, commit 55fc010, the same in both modes) and the
+measured (run K1, commit 55fc010, and the same on the ECO top in run K2,
+the same in both modes) and the
 ``max_transition`` that the level's Liberty views give its clock pins.
 
 ======  ======================  =====  ==========  ==========  ==========================
@@ -224,11 +231,12 @@ The table gives the drop of each level against its share.
 Level   Share             ``VDD`` drop      ``VSS`` drop      Run
 ======  ================  ================  ================  ======================
 bank    1.0% (7.0 mV)     0.45% (3.13 mV)   0.40% (2.77 mV)   R10, commit 55fc010
-top     2.0% (14.0 mV)    1.53% (10.7 mV)   1.41% (9.85 mV)   R11, commit 55fc010
+top     2.0% (14.0 mV)    1.53% (10.7 mV)   1.41% (9.85 mV)   R12, ECO top
 ======  ================  ================  ================  ======================
 
 The workload draws 17.34 mW in each bank (run R10) and 184.0 mW in the whole
-block with its eight banks (run R11), at the typical corner.
+block with its eight banks (run R12, as in release 1.0), at the typical
+corner.
 
 
 ============
@@ -299,19 +307,23 @@ The hand-off package holds the same files. A fresh session that times the
 top from the package alone, with its own SDC, one corner a session, agrees
 with sign-off within 0.1 ps, because the package's SPEF is sign-off's
 extraction and its reference pins lie at the mean (Constraints). The table
-gives the top's worst slacks on the layouts built from commit 55fc010, in ps.
+gives the top's worst slacks in ps, on release 1.1 (the ECO top) and, for
+comparison, on release 1.0.
 
 =================  ===============  ===============  ===============
-Figure             Sign-off (R11)   Flat (F5)        Package (H3)
+Figure             Sign-off         Flat             Package
 =================  ===============  ===============  ===============
-Setup at SS        +9.7             +9.5             +9.8
-Hold at FF         +4.8             +5.7             +4.7
+Setup at SS, 1.1   +9.8 (R12)       +9.6 (F6)        +9.9 (H4)
+Hold at FF, 1.1    +5.6 (R12)       +4.7 (F6)        +4.7 (H4)
+Setup at SS, 1.0   +9.7 (R11)       +9.5 (F5)        +9.8 (H3)
+Hold at FF, 1.0    +4.8 (R11)       +5.7 (F5)        +4.7 (H3)
 =================  ===============  ===============  ===============
 
 Inside the banks the flat timing reads +7.8 ps of hold at FF, and the bank's
 own sign-off (run R10) reads +20.9 ps of setup at SS and +6.8 ps of hold at
 FF. The bank's port registers and the top's registers on the same paths are
-clocked within 18.6 ps of each other at SS and 22.0 ps at FF (run F5),
+clocked within 18.6 ps of each other at SS and 22.0 ps at FF (runs F5 and
+F6),
 against the 30 ps of the specification (Budgets, Clock budget).
 
 
@@ -349,7 +361,9 @@ layouts it takes another register at each. A register taken at SS alone lies
 up to 1.8 ps from the mean at FF. The table gives the reference pins of the
 layouts built from commit 55fc010 (run H3), which are the same in both modes,
 and the distance of each pin's arrival (the midpoint of early and late) from
-the mean at each corner.
+the mean at each corner. On the ECO top of release 1.1 (run H4) the
+generator takes the same two pins of the top, each within 0.05 ps of the
+mean at both corners.
 
 =====  ============  ============================================================  ========  ========
 Level  Clock         Reference pin                                                 SS        FF

@@ -49,6 +49,13 @@ R11    55fc010     top    sign-off        +9.7    0         +4.8   0         0  
 H2     55fc010     top    hand-off        +9.8    0         +5.7   n/a       n/a    n/a         :doc:`h1_handoff_package`
 REL1   a056646     both   release         +9.7    0         +4.8   0         0      6,392       SIGNOFF PASS, :doc:`rel1_release`
 H3     55fc010     both   hand-off        +9.8    0         +4.7   n/a       n/a    n/a         :doc:`h3_standalone_sdc`
+B2     a8e8f6a     top    testbench       n/a     n/a       n/a    n/a       n/a    n/a         :doc:`b2_bench_release_1_1`
+E2     a8e8f6a     top    ECO, finish     +9.9    0         +5.8   0         0      6,393       :doc:`e2_eco_lane_stalled`
+R12    a8e8f6a     top    sign-off        +9.8    0         +5.6   0         0      6,393       3 checks lacked input, :doc:`e2_eco_lane_stalled`
+R12b   a8e8f6a     top    sign-off, 3     n/a     n/a       n/a    n/a       n/a    n/a         PASS, :doc:`e2_eco_lane_stalled`
+F6     a8e8f6a     both   flat timing     +9.6    0         +4.7   n/a       n/a    n/a         :doc:`e2_eco_lane_stalled`
+K2     a8e8f6a     both   clock slew      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`e2_eco_lane_stalled`
+H4     a8e8f6a     both   hand-off        +9.9    0         +4.7   n/a       n/a    n/a         package of release 1.1, below
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -250,6 +257,22 @@ of R10 and R11 (run H3) the top reads +9.8 ps of setup at SS and +4.7 ps of
 hold at FF, against +9.7 and +4.8 ps at sign-off. The record is in
 :doc:`h3_standalone_sdc`.
 
+13. Release 1.1 ECO
+===================
+
+Release 1.1 changes ``LANE_STALLED`` by an ECO on the release 1.0 top's
+final database (run E2): four held-off registers with their gates and delay
+cells are added beside the ingress ready registers, and the crossbar's four
+stall registers are removed. The bench of the patched copy checks the
+counter exactly and fails on the release 1.0 RTL in 8 of 12 runs (B2). The
+ECO top's sign-off (R12, with R12b for the three checks that lacked their
+reference netlist) passed every check: setup +9.8 ps at SS and hold +5.6 ps
+at FF, 24 cells added and 9 removed, none moved or resized, 71 nets
+rerouted. Flat timing (F6) and clock slew (K2) read as on release 1.0. The
+hand-off package built from the shipped layouts (H4) reads +9.9 ps of setup
+at SS and +4.7 ps of hold at FF for the top, and +20.8 and +6.7 ps for the
+bank, from its own stand-alone SDCs.
+
 .. toctree::
    :hidden:
 
@@ -265,3 +288,5 @@ hold at FF, against +9.7 and +4.8 ps at sign-off. The record is in
    c2_closure
    rel1_release
    h3_standalone_sdc
+   b2_bench_release_1_1
+   e2_eco_lane_stalled

@@ -12,21 +12,22 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
 ![Routed top level (layout built from commit 55fc010, signed off in run R11): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: both levels signed off under the limits of the RTL freeze.** The
-figures below come from the layouts built from commit 55fc010. The bank's
-whole sign-off run gives SIGNOFF PASS with 28 checks passed (run R10), and
-the top's SIGNOFF PASS with 29 (run R11), both with `--record` into
-`runs/signoff.csv`. Each SDC states its design rules (data and clock-path
-transition, fanout), and the project's clock-slew check reads every clock
-pin of both levels against them. The flat timing across both levels meets
-every path and holds the boundary clocks of the two levels within 18.6 ps at
-SS and 22.0 ps at FF. The final top netlist is proved equal to the RTL,
-including the 44 hash registers that sign-off's RTL comparison leaves on
-random cycles, and the project's own target, floorplan, scan and four-state
-checks pass. `signoff/pending` is empty. Release 1.0 is recorded below.
-Still open: two of the four further DRC draws of the top (seeds 3 and 4; see
-`runs/c2_closure.rst`). The RTL is frozen at commit
-d5a3c86. Each figure names the run that made it, recorded in `runs/`.
+**Status: release 1.1 is signed off under the limits of the RTL freeze.**
+Release 1.1 changes one register, `LANE_STALLED`, which now counts the
+records held off at each lane's port (interface specification, Counters and
+Revisions). The change is an ECO on the release 1.0 top's routed database
+(`flow/eco1/`, with the RTL, model and bench change as the patch
+`eco/lane_stalled.patch`); the bank is unchanged. The bank's figures come
+from the layout built from commit 55fc010 (run R10, SIGNOFF PASS, 28 checks).
+The shipped top is the ECO on the top of that commit (run E2): its sign-off
+passed every check (runs R12 and R12b, `signoff/soria_fh_eco1.toml`, with
+frozen outline, pins, ports, placement and clock tree and the ECO's own
+goals), the flat timing and clock-slew checks read as on release 1.0, the
+ECO netlist is proved equal to the patched RTL, and the scan and four-state
+checks pass. `signoff/pending` is empty. Each figure names the run that made
+it, recorded in `runs/`. Known weaknesses are listed at the end.
+
+RELEASE_11_SECTION
 
 ## Release 1.0
 
@@ -35,31 +36,35 @@ clean clone of it rebuilt both levels and gave SIGNOFF PASS under the release
 bars on the bank (29 checks passed) and the top (30 passed), with the
 project's checks `10 passed, 0 failed` and every figure as in the table below
 (run REL1, `runs/rel1_release.rst`, verdicts in `runs/release_1.0_verdicts.txt`).
-The hand-off package is made by `make handoff` (see Hand-off below). Later
-commits change only the placement gate of `make ci`, documents and records.
+The commits after it up to ed3400c change only the placement gate of `make
+ci`, documents and records. Release 1.0 stays buildable: `make layout` still
+builds its top in `build/soria_fh`, and `SHIPPED_TOP_DIR=build/soria_fh`
+runs the project's checks on it.
 
 ## Targets and results
 
-The table gives each target of the requirements, the figure measured, and the
-run that measured it (see the run log in `runs/`).
+The table gives each target of the requirements, the figure measured on
+release 1.1 as shipped (the bank of run R10 and the ECO top of run E2), and
+the run that measured it (see the run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.7 ps; flat +9.5 ps | sign-off R10, R11; `make flat-timing` (F5) |
-| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +4.8 ps; flat +5.7 ps (inside a bank +7.8 ps) | sign-off R10, R11; `make flat-timing` (F5) |
-| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.8 ps; flat +9.6 ps | sign-off R10, R12; `make flat-timing` (F6) |
+| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +5.6 ps; flat +4.7 ps (inside a bank +7.8 ps) | sign-off R10, R12; `make flat-timing` (F6) |
+| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R12) |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
-| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` |
+| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` (E2 layout) |
 | Partition utilization | 54% | 54.1% at floorplan, 55.4% routed | `make check-targets` (F5 layout) |
-| Channels between banks | <= 10 um | 9.936 um | `make check-targets` |
+| Channels between banks | <= 10 um | 9.936 um | `make check-targets` (E2 layout) |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 5.6%, top 19.3% | `make check-targets` (F5 layout) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R11) |
-| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F5) |
-| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R11) |
-| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 61.6 ps, top 76.1 ps at SS; sign-off reads 29.2 ps (bank) and 20.9 ps (top) at TT | `make check-clock-slew` (K1); sign-off `clocks` (R10, R11) |
-| Scan | 37 chains at the top | 37 chains flushed, 0 bits wrong | `make scan-sim-top` |
+| SLVT share | <= 28% per level | bank 5.6%, top 19.3% (9,878 of 51,137 cells) | `make check-targets` (E2 layout) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R12) |
+| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F6) |
+| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R12) |
+| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 61.6 ps, top 76.1 ps at SS; sign-off reads 29.2 ps (bank) and 20.9 ps (top) at TT | `make check-clock-slew` (K2); sign-off `clocks` (R10, R12) |
+| ECO, frozen figures | goals of `soria_fh_eco1.toml` | 24 cells added, 9 removed, 0 resized, 0 moved, 71 nets rerouted | sign-off `frozen`, `goals` (R12) |
+| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-eco` (E2 layout) |
 
 ## Build and test
 
@@ -67,18 +72,28 @@ The test command is `make ci`. It runs the sign-off command's function checks
 on both levels (lock, design, testbench, coverage, mutants), the bank's flow through
 placement with its gate, the equivalence of the placed bank with the RTL, the
 early sign-off of both placed levels, and the project's own floorplan, scan
-and four-state checks. It ends with a line `checks: N passed, M failed`.
+and four-state checks. For the ECO it makes the patched copy
+(`make eco-source`), runs the sign-off command's lock, design and testbench
+checks on it (`signoff/soria_fh_eco1.toml`), and runs that testbench on the
+release 1.0 RTL, where it must fail (`make eco-bench-on-release`). It ends
+with a line `checks: N passed, M failed`.
 
-`make signoff` rebuilds both levels from the RTL to GDS and timing views and
-runs the sign-off command on the bank and then on the top, followed by the
-flat timing across both levels, the project's own target checks, the
-clock-slew check (`make check-clock-slew`), the equivalence of the final top
-netlist with the RTL (`make equiv-top-final`), and the floorplan, scan and
-four-state checks. `make signoff SIGNOFF_FLAGS=--release` applies the
-sign-off command's release bars.
-`make layout` stops after the GDS. The top's layout has a clock trim stage
-between routing and the finish (`make trim-top`), which reads both levels
-flat and sizes the buffer at each bank's clock pin (see `runs/t1_clock_trim.rst`).
+`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS and
+timing views, applies the ECO to the top (`make eco`: the edit, repair and
+finish stages of `flow/eco1/` on the released top's final database, GDS and
+views into `build/soria_fh_eco1`), and runs the sign-off command on the bank
+and then on the top as shipped (`signoff/soria_fh_eco1.toml`), followed by
+the project's own checks on the shipped layouts: the flat timing across both
+levels, the target checks, the clock-slew check, the equivalence of the ECO
+netlist with the patched RTL (`make equiv-top-eco`), the floorplan check, the
+scan shift through every chain of the bank and of the ECO top, and the
+four-state run of the patched RTL. `make signoff SIGNOFF_FLAGS=--release`
+applies the sign-off command's release bars. `SHIPPED_TOP_DIR=build/soria_fh`
+points the project's own checks at the release 1.0 top. `make layout` stops
+after the GDS and views of both releases. The release 1.0 top's layout has a
+clock trim stage between routing and the finish (`make trim-top`), which
+reads both levels flat and sizes the buffer at each bank's clock pin (see
+`runs/t1_clock_trim.rst`).
 
 The build needs the `signoff` command on the path, the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`
@@ -94,7 +109,8 @@ Verilator and KLayout. Build output goes to `build/`.
 | `model/` | reference model, SRAM and clock-gate simulation models |
 | `tb/`, `tests/` | top-level testbench, four-state bench, scan shift benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, and their make rules |
+| `flow/` | layout scripts, one per stage, and their make rules; `flow/eco1/` holds the release 1.1 ECO |
+| `eco/` | the release 1.1 patch of the RTL, model and testbench |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface specification, integration notes, review table |
@@ -106,11 +122,28 @@ Verilator and KLayout. Build output goes to `build/`.
 The east-edge pin order of the event lanes, which the strategy block's owners
 need, is given in the specification, section Floorplan, East-edge pin order.
 `make layout flat-timing handoff` collects into `build/handoff/` the GDS, LEF,
-Liberty at three corners, final netlist, SPEF and SDCs of both levels, the
-flat timing reports and the integration notes (`doc/integration.rst`), with a
-manifest of sizes and SHA-256 sums. Its SDCs are generated from the layouts
-packaged, with the port budgets' reference pins written out, and read without
-the sign-off command. `make handoff-timing` times both levels in both modes
-from that package alone (run H3). The integration notes give what the chip needs
-from the block, from its outline and clock arrival to its power feed and
-timing views.
+Liberty at three corners, final netlist, SPEF and SDCs of the bank and of the
+top as shipped (the ECO top), the flat timing reports and the integration
+notes (`doc/integration.rst`), with a manifest of sizes and SHA-256 sums. Its
+SDCs are generated from the layouts packaged, with the port budgets'
+reference pins written out, and read without the sign-off command. `make
+handoff-timing` times both levels in both modes from that package alone: the
+release 1.1 package reads +9.9 ps of setup at SS and +4.7 ps of hold at FF
+for the top, and +20.8 and +6.7 ps for the bank (run H4). The integration
+notes give what the chip needs from the block, from its outline and clock
+arrival to its power feed and timing views.
+
+## Known weaknesses
+
+- Two mutants of the sign-off command's draw survive the testbench, and
+  neither has been proved equivalent by a formal run. Mutant 14 stops the
+  reset of bank 3's table-clear set counter: the table is still cleared whole
+  and `core_ready` waits for all eight banks, so nothing changes at the
+  ports. Mutant 24 gives lane 3's launch register a reset value of 1 for
+  bank 4: the stray request always meets a bank that is still in reset, one
+  register further down the spine. The reasons and the simulation traces are
+  in `runs/b2_bench_release_1_1.rst`.
+- The top's worst hold is +5.6 ps at FF (run R12), on the ingress head
+  registers from the rx pins, whose minimum input delay is zero.
+- The testbench's workload run stalls little, so the exact `LANE_STALLED`
+  check rests mainly on the contention, backpressure, burst and reset runs.
