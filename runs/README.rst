@@ -56,6 +56,7 @@ R12b   a8e8f6a     top    sign-off, 3     n/a     n/a       n/a    n/a       n/a
 F6     a8e8f6a     both   flat timing     +9.6    0         +4.7   n/a       n/a    n/a         :doc:`e2_eco_lane_stalled`
 K2     a8e8f6a     both   clock slew      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`e2_eco_lane_stalled`
 H4     a8e8f6a     both   hand-off        +9.9    0         +4.7   n/a       n/a    n/a         package of release 1.1, below
+REL2   511ea82     both   release         +9.8    0         +5.6   0         0      6,393       SIGNOFF PASS, :doc:`rel2_release`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -273,6 +274,12 @@ hand-off package built from the shipped layouts (H4) reads +9.9 ps of setup
 at SS and +4.7 ps of hold at FF for the top, and +20.8 and +6.7 ps for the
 bank, from its own stand-alone SDCs.
 
+The release run REL2 rebuilt both levels and the ECO in a clean clone of
+commit 511ea82 and gave SIGNOFF PASS under the release bars on the bank (29
+checks) and on the ECO top (31 checks, gatesim, size and equiv among them),
+with the project's checks ``10 passed, 0 failed`` and every recorded figure
+unchanged. The record is in :doc:`rel2_release`.
+
 .. toctree::
    :hidden:
 
@@ -290,3 +297,4 @@ bank, from its own stand-alone SDCs.
    h3_standalone_sdc
    b2_bench_release_1_1
    e2_eco_lane_stalled
+   rel2_release

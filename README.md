@@ -20,14 +20,45 @@ Revisions). The change is an ECO on the release 1.0 top's routed database
 `eco/lane_stalled.patch`); the bank is unchanged. The bank's figures come
 from the layout built from commit 55fc010 (run R10, SIGNOFF PASS, 28 checks).
 The shipped top is the ECO on the top of that commit (run E2): its sign-off
-passed every check (runs R12 and R12b, `signoff/soria_fh_eco1.toml`, with
-frozen outline, pins, ports, placement and clock tree and the ECO's own
-goals), the flat timing and clock-slew checks read as on release 1.0, the
+passed every check (runs R12 and R12b, and all of them in one run in the
+release run REL2; `signoff/soria_fh_eco1.toml`, with frozen outline, pins,
+ports, placement and clock tree and the ECO's own goals), the flat timing and clock-slew checks read as on release 1.0, the
 ECO netlist is proved equal to the patched RTL, and the scan and four-state
 checks pass. `signoff/pending` is empty. Each figure names the run that made
 it, recorded in `runs/`. Known weaknesses are listed at the end.
 
-RELEASE_11_SECTION
+## Release 1.1
+
+Release 1.1 is commit 511ea82. `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of it, beside the locked limits, rebuilt both levels of release
+1.0, applied the ECO to the top and gave SIGNOFF PASS under the release bars
+on the bank (29 checks passed) and on the top as shipped (31 passed,
+`signoff/soria_fh_eco1.toml`), with the project's checks `10 passed, 0
+failed` and every recorded figure unchanged (run REL2, `runs/rel2_release.rst`,
+verdicts in `runs/release_1.1_verdicts.txt`, the top's check lines in
+`runs/signoff_soria_fh_eco1_rel2.txt`). `make handoff handoff-timing` in the
+same clone packaged the shipped layouts and timed them from the package
+alone (top +9.9 ps setup at SS, +4.7 ps hold at FF). The commits after
+511ea82 change only records and documents.
+
+| Figure | Release 1.0 | Release 1.1 | Runs |
+|---|---|---|---|
+| Top setup at SS / hold at FF (sign-off) | +9.7 / +4.8 ps | +9.8 / +5.6 ps | R11, REL1; R12, REL2 |
+| Flat setup at SS / hold at FF | +9.5 / +5.7 ps | +9.6 / +4.7 ps | F5; F6, REL2 |
+| Boundary clock skew, SS / FF | 18.6 / 22.0 ps | 18.6 / 22.0 ps | F5; F6, REL2 |
+| Power, workload at TT | 183.97 mW | 183.97 mW | R11; R12, REL2 |
+| Static IR drop, VDD / VSS | 1.53 / 1.41% | 1.53 / 1.41% | R11; R12, REL2 |
+| Cells added / removed / resized / moved | n/a | 24 / 9 / 0 / 0 | R12, REL2 |
+| Nets rerouted | n/a | 71 | R12, REL2 |
+
+The bank is the same layout in both releases. Not run in REL2: the sign-off
+command's DRC draws one sample of windows (392 of the top's 1,960); the
+further draws with seeds 3 and 4 ran on the same layouts and are recorded in
+`runs/c2_closure.rst`. Dynamic IR drop, electromigration and antennas were
+not analysed. The change is in the picture below, its new cells in red
+(`make eco-picture`, layout of run E2).
+
+![Area of the top changed by the release 1.1 ECO, new cells in red](runs/soria_fh_eco1_change.png)
 
 ## Release 1.0
 
@@ -49,8 +80,8 @@ the run that measured it (see the run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.8 ps; flat +9.6 ps | sign-off R10, R12; `make flat-timing` (F6) |
-| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +5.6 ps; flat +4.7 ps (inside a bank +7.8 ps) | sign-off R10, R12; `make flat-timing` (F6) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.8 ps; flat +9.6 ps | sign-off R10, R12, REL2; `make flat-timing` (F6, REL2) |
+| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +5.6 ps; flat +4.7 ps (inside a bank +7.8 ps) | sign-off R10, R12, REL2; `make flat-timing` (F6, REL2) |
 | Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R12) |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
@@ -59,12 +90,12 @@ the run that measured it (see the run log in `runs/`).
 | Channels between banks | <= 10 um | 9.936 um | `make check-targets` (E2 layout) |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
 | SLVT share | <= 28% per level | bank 5.6%, top 19.3% (9,878 of 51,137 cells) | `make check-targets` (E2 layout) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R12) |
-| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F6) |
-| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R12) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R12, REL2) |
+| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F6, REL2) |
+| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R12, REL2) |
 | Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 61.6 ps, top 76.1 ps at SS; sign-off reads 29.2 ps (bank) and 20.9 ps (top) at TT | `make check-clock-slew` (K2); sign-off `clocks` (R10, R12) |
-| ECO, frozen figures | goals of `soria_fh_eco1.toml` | 24 cells added, 9 removed, 0 resized, 0 moved, 71 nets rerouted | sign-off `frozen`, `goals` (R12) |
-| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-eco` (E2 layout) |
+| ECO, frozen figures | goals of `soria_fh_eco1.toml` | 24 cells added, 9 removed, 0 resized, 0 moved, 71 nets rerouted | sign-off `frozen`, `goals` (R12, REL2) |
+| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-eco` (E2 layout, REL2) |
 
 ## Build and test
 
