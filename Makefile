@@ -157,6 +157,13 @@ drc-coverage-%: scripts/drc_coverage.py
 	$(PYTHON_EXE) scripts/drc_coverage.py --die $(DRC_DIE_$*) --out $(BUILD)/drc_coverage_$*.txt \
 	  whole=$(BUILD)/signoff/$* $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/drc-seed-$*-$(seed))
 
+# DRC windows that hold a cell that the ECO added or removed, and whether the
+# draws of make drc-coverage-soria_fh_eco1 covered them
+drc-eco-windows: scripts/eco_drc_windows.py
+	$(PYTHON_EXE) scripts/eco_drc_windows.py --start $(BUILD)/$(TOP)/6_final.def --eco $(ECO_DIR)/6_final.def \
+	  --coverage $(BUILD)/drc_coverage_soria_fh_eco1.txt --die $(DRC_DIE_soria_fh_eco1) >$(BUILD)/drc_eco_windows.txt
+	@tail -1 $(BUILD)/drc_eco_windows.txt
+
 # Targets that sign-off does not measure, on the final layouts
 .PHONY: check-targets
 

@@ -469,12 +469,16 @@ estimated on the signed-off layout, with the run that reported it.
        36 of the bank's 156 windows (run R10). Four further draws of the bank
        (seeds 1 to 4) passed, and the five draws covered 72 of its 156
        windows. Two further draws of the top (seeds 1 and 2) passed, and the
-       three draws covered 721 of its 1,960 windows. Seeds 3 and 4 of the top
-       were not completed. Markers
+       three draws covered 721 of its 1,960 windows. On the release 1.1 top
+       (the ECO top, run REL2) the deck ran on 392 windows, and three further
+       draws (seeds 3, 4 and 5) passed; the four draws covered 808 of the
+       1,960 windows, 15 of the 16 that hold a cell that the ECO added or
+       removed (fillers included). Markers
        in rules that the stock blocks break too were not judged, 280,963 of
-       them at the top and 15,517 in the bank. The kit has no antenna rules,
-       so antennas were not checked.
-     - R11 and R10, commit 55fc010
+       them at the top and 15,517 in the bank (280,973 on the release 1.1
+       top in REL2). The kit has no antenna rules, so antennas were not
+       checked.
+     - R11 and R10, commit 55fc010; REL2 and D1, commit 511ea82
    * - LVS
      - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
        the cells' pins, no device was extracted, and the banks were traced

@@ -57,6 +57,7 @@ F6     a8e8f6a     both   flat timing     +9.6    0         +4.7   n/a       n/a
 K2     a8e8f6a     both   clock slew      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`e2_eco_lane_stalled`
 H4     a8e8f6a     both   hand-off        +9.9    0         +4.7   n/a       n/a    n/a         package of release 1.1, below
 REL2   511ea82     both   release         +9.8    0         +5.6   0         0      6,393       SIGNOFF PASS, :doc:`rel2_release`
+D1     511ea82     top    DRC draws       n/a     n/a       n/a    n/a       n/a    n/a         seeds 3 to 5, :doc:`c2_closure`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -278,7 +279,9 @@ The release run REL2 rebuilt both levels and the ECO in a clean clone of
 commit 511ea82 and gave SIGNOFF PASS under the release bars on the bank (29
 checks) and on the ECO top (31 checks, gatesim, size and equiv among them),
 with the project's checks ``10 passed, 0 failed`` and every recorded figure
-unchanged. The record is in :doc:`rel2_release`.
+unchanged. The record is in :doc:`rel2_release`. Three further DRC draws
+of the shipped top (run D1, seeds 3 to 5) passed with markers only in the
+stock blocks' rules; with REL2's draw they cover 808 of the 1,960 windows.
 
 .. toctree::
    :hidden:

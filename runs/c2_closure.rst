@@ -164,9 +164,20 @@ stock blocks' rule classes, and with R10's draw they covered 72 of the 156
 windows (``runs/drc_coverage_soria_bank.txt``). On the top, seeds 1 and 2
 (``DRC_SEEDS="1 2"``) passed with markers only in the stock classes (15
 rules), and with R11's draw they covered 721 of the 1,960 windows
-(``runs/drc_coverage_soria_fh.txt``). Seed 3 of the top was started and had
-not finished when this record was written, and seed 4 was not run: each top
-draw takes one to two hours on four to six cores, beside the release run.
+(``runs/drc_coverage_soria_fh.txt``). Seeds 3 and 4 of the release 1.0 top
+did not finish, and were run instead on the top as shipped in release 1.1
+(the ECO top, the layouts of the release run REL2): in run D1, ``make
+drc-seeds-soria_fh_eco1`` with seeds 3, 4 and 5 passed, each with markers
+only in the same 15 stock rules (283,803, 282,337 and 274,228 markers, not
+judged), and with REL2's own draw (280,973 markers in those rules) they
+covered 808 of the 1,960 windows (``make drc-coverage-soria_fh_eco1
+DRC_SEEDS="3 4 5"``, ``runs/drc_coverage_soria_fh_eco1.txt``). No marker lies
+outside the stock blocks' classes, so there was nothing to fix. Of the 16
+windows that hold the origin of a cell that the ECO added or removed,
+fillers included, 15 were drawn (``make drc-eco-windows``,
+``runs/drc_eco_windows_soria_fh_eco1.txt``); the one left, column 14, row
+16, holds only a removed AND gate of lane 2 and three fillers in its place. The draws of seeds 3 and 4 took 108 and 106 minutes on
+three cores each; seed 5 took 39 minutes on ten.
 
 The top's hold at FF, +4.8 ps, is the thinnest margin, on the ingress lanes'
 head registers, whose inputs may change at the mean clock edge. The routing

@@ -135,7 +135,10 @@ new cells in red (``make eco-picture``).
 ==============
 
 The worst hold of the top (+5.6 ps at FF, the ingress head registers from
-the rx pins) is the release's own path and was left as it was. The DRC
-draws with seeds 3 and 4 on the ECO top are recorded in the closure record's
-DRC section. The scan shift of the ECO top runs on its final netlist with the
-clock gates of size x4 modelled as the x1 cell, which has the same function.
+the rx pins) is the release's own path and was left as it was. Further DRC
+draws of the ECO top (seeds 3, 4 and 5, on the layouts of the release run
+REL2) passed with markers only in the stock rules and, with REL2's draw,
+covered 808 of the 1,960 windows and 15 of the 16 windows that hold an added
+or removed cell (fillers included); they are recorded in the closure record's DRC section.
+The scan shift of the ECO top runs on its final netlist with the clock gates
+of size x4 modelled as the x1 cell, which has the same function.

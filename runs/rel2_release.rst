@@ -105,10 +105,12 @@ These equal run H4's.
 ==========
 
 The sign-off command's DRC sampled 36 of the bank's 156 windows and 392 of
-the top's 1,960 in this run, as in R10 and R12. The further draws of the ECO
-top with seeds 3 and 4 ran on the same layouts, copied from this clone's
-build folder, and are recorded in the closure record's DRC section
-(``runs/c2_closure.rst``). ``make ci`` ran in a separate clean clone of the
+the top's 1,960 in this run, as in R10 and R12. Three further draws of the
+ECO top (seeds 3, 4 and 5, run D1) ran on the same layouts, copied from this
+clone's build folder into the working build, and passed with markers only in
+the stock blocks' rules; with this run's draw they cover 808 of the 1,960
+windows (``runs/drc_coverage_soria_fh_eco1.txt``, closure record's DRC
+section). ``make ci`` ran in a separate clean clone of the
 same commit (13 passed, 0 failed). The two mutant survivors of the top's
 draw (14 and 24) survive here too; they stay in the README's known
 weaknesses. Dynamic IR drop, electromigration and antennas (the kit has no

@@ -52,9 +52,10 @@ alone (top +9.9 ps setup at SS, +4.7 ps hold at FF). The commits after
 | Nets rerouted | n/a | 71 | R12, REL2 |
 
 The bank is the same layout in both releases. Not run in REL2: the sign-off
-command's DRC draws one sample of windows (392 of the top's 1,960); the
-further draws with seeds 3 and 4 ran on the same layouts and are recorded in
-`runs/c2_closure.rst`. Dynamic IR drop, electromigration and antennas were
+command's DRC draws one sample of windows (392 of the top's 1,960); three
+further draws (seeds 3, 4 and 5, run D1) on the same layouts passed with
+markers only in the stock blocks' rules, and the four draws covered 808 of
+the 1,960 windows (`runs/drc_coverage_soria_fh_eco1.txt`, `runs/c2_closure.rst`). Dynamic IR drop, electromigration and antennas were
 not analysed. The change is in the picture below, its new cells in red
 (`make eco-picture`, layout of run E2).
 
