@@ -7,7 +7,9 @@ REL2: release 1.1
 ##########################################
 
 Release 1.1 is commit 511ea82, the commit whose records give the ECO runs
-E2, R12 and R12b. The later commits change only records and documents.
+E2, R12 and R12b. The later commits change records and documents, and add
+a report on the DRC draws (``make drc-eco-windows``); nothing that ``make
+signoff`` builds or checks.
 
 1. Run
 ======

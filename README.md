@@ -39,7 +39,8 @@ verdicts in `runs/release_1.1_verdicts.txt`, the top's check lines in
 `runs/signoff_soria_fh_eco1_rel2.txt`). `make handoff handoff-timing` in the
 same clone packaged the shipped layouts and timed them from the package
 alone (top +9.9 ps setup at SS, +4.7 ps hold at FF). The commits after
-511ea82 change only records and documents.
+511ea82 change records and documents, and add a report on the DRC draws
+(`make drc-eco-windows`); nothing that `make signoff` builds or checks.
 
 | Figure | Release 1.0 | Release 1.1 | Runs |
 |---|---|---|---|
@@ -55,7 +56,8 @@ The bank is the same layout in both releases. Not run in REL2: the sign-off
 command's DRC draws one sample of windows (392 of the top's 1,960); three
 further draws (seeds 3, 4 and 5, run D1) on the same layouts passed with
 markers only in the stock blocks' rules, and the four draws covered 808 of
-the 1,960 windows (`runs/drc_coverage_soria_fh_eco1.txt`, `runs/c2_closure.rst`). Dynamic IR drop, electromigration and antennas were
+the 1,960 windows (`runs/drc_coverage_soria_fh_eco1.txt`,
+`runs/c2_closure.rst`). Dynamic IR drop, electromigration and antennas were
 not analysed. The change is in the picture below, its new cells in red
 (`make eco-picture`, layout of run E2).
 
