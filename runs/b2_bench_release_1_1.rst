@@ -70,7 +70,7 @@ held off in them. Three faults planted by hand in copies of the release 1.1
 RTL were caught as well: a counter one edge short per stall (5 runs fail),
 one that counts ``rxN_ready`` low without ``rxN_valid`` (11 runs fail) and a
 window that opens one edge late (3 runs fail, "258, expected 259"). The
-12 runs also pass in the simulator Poppy.
+12 runs also pass in the team's simulator (see the tools README).
 
 One fault of the bench itself was found and fixed on the way. A test that
 releases the reset at half a period placed the pin change at the bench's
