@@ -203,6 +203,7 @@ package soria_model_pkg;
     int unsigned accepted [MODEL_LANES];
     int unsigned dropped  [MODEL_LANES];
     int unsigned bad      [MODEL_LANES];
+    int unsigned stalled  [MODEL_LANES];
     int unsigned hits     [MODEL_BANKS];
     int unsigned misses   [MODEL_BANKS];
     int unsigned writes   [MODEL_BANKS];
@@ -216,6 +217,7 @@ package soria_model_pkg;
         accepted[l] = 0;
         dropped[l] = 0;
         bad[l] = 0;
+        stalled[l] = 0;
       end
       for (int b = 0; b < MODEL_BANKS; b++) begin
         hits[b] = 0;
@@ -303,6 +305,11 @@ package soria_model_pkg;
         default:         ;
       endcase
       return outcome;
+    endfunction
+
+    // Edge at which the port held a record off while the core was out of reset
+    function void hold_off(int lane);
+      counters.stalled[lane]++;
     endfunction
 
     // Committed table write

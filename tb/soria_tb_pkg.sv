@@ -14,6 +14,7 @@ package soria_tb_pkg;
   localparam int EVENT_LOW_EDGES    = 5;
   localparam int READY_RISE_FIRST   = 262;
   localparam int READY_RISE_LAST    = 263;
+  localparam int STALL_COUNT_EDGE   = 4;
   localparam int COMMIT_CLEAR_EDGES = 13;
   localparam int SETTLING_EDGES     = 8;
   localparam int FLAG_FALL_FAB      = 3;
@@ -941,8 +942,8 @@ package soria_tb_pkg;
       return int'(resolved_edge[tag] - accept_edge_of[tag]);
     endfunction
 
-    // Counters against the model; stall rule 0 any, 1 zero, 2 nonzero
-    function void check_counters(ahb_transfers_t transfers, string where, int stall_rule [4], longint unsigned elapsed);
+    // Counters against the model
+    function void check_counters(ahb_transfers_t transfers, string where);
       logic [31:0] expected;
       string       name;
       int          index;
@@ -950,23 +951,13 @@ package soria_tb_pkg;
       for (int l = 0; l < 4; l++) begin
         for (int c = 0; c < 4; c++) begin
           name = (c == 0) ? string'("accepted") : (c == 1) ? string'("dropped") : (c == 2) ? string'("bad") : string'("stalled");
-          expected = (c == 0) ? model.counters.accepted[l] : (c == 1) ? model.counters.dropped[l] : model.counters.bad[l];
+          expected = (c == 0) ? model.counters.accepted[l] : (c == 1) ? model.counters.dropped[l] :
+                     (c == 2) ? model.counters.bad[l] : model.counters.stalled[l];
           if (transfers[index].error || transfers[index].aborted) begin
             soria_verdict::fail($sformatf("%s: LANE_%s of lane %0d read answered ERROR", where, name, l));
-          end else if (c < 3 && transfers[index].rdata !== expected) begin
+          end else if (transfers[index].rdata !== expected) begin
             soria_verdict::fail($sformatf("%s: lane %0d %s counter %0d, expected %0d", where, l, name,
                                           transfers[index].rdata, expected));
-          end else if (c == 3) begin
-            if (stall_rule[l] == 1 && transfers[index].rdata !== 0) begin
-              soria_verdict::fail($sformatf("%s: lane %0d stall counter %0d, expected 0", where, l, transfers[index].rdata));
-            end
-            if (stall_rule[l] == 2 && transfers[index].rdata === 0) begin
-              soria_verdict::fail($sformatf("%s: lane %0d stall counter 0 after contention", where, l));
-            end
-            if (longint'(transfers[index].rdata) > elapsed) begin
-              soria_verdict::fail($sformatf("%s: lane %0d stall counter %0d above the %0d cycles since reset", where, l,
-                                            transfers[index].rdata, elapsed));
-            end
           end
           index++;
         end

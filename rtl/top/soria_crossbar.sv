@@ -15,9 +15,7 @@ module soria_crossbar
 
   output logic [LANES-1:0][BANKS-1:0]           req_valid,
   output logic [LANES-1:0][REQUEST_BITS-1:0]    req_data,
-  input  logic [BANKS-1:0][LANES-1:0]           req_credit,
-
-  output logic [LANES-1:0]                      stall_pulse
+  input  logic [BANKS-1:0][LANES-1:0]           req_credit
 );
 
   localparam logic [2:0] CREDITS = 3'(QUEUE_SIZE);
@@ -28,7 +26,6 @@ module soria_crossbar
     logic [BANKS-1:0]          valid_q;
     logic [BANK_BITS-1:0]      bank_q;
     logic [REQUEST_BITS-1:0]   data_q;
-    logic                      stall_q;
     logic [BANKS-1:0][2:0]     credit_q;
 
     logic                      candidate_valid;
@@ -56,11 +53,9 @@ module soria_crossbar
       if (core_reset) begin
         pending_q <= 1'b0;
         valid_q <= '0;
-        stall_q <= 1'b0;
       end else begin
         pending_q <= candidate_valid & ~credit_ok;
         valid_q <= send;
-        stall_q <= pending_q & ~credit_ok;
       end
     end
 
@@ -90,7 +85,6 @@ module soria_crossbar
     assign advance[lane] = ~pending_q;
     assign req_valid[lane] = valid_q;
     assign req_data[lane] = data_q;
-    assign stall_pulse[lane] = stall_q;
 
   end
 

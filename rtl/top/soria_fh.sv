@@ -164,7 +164,8 @@ module soria_fh
       .request_data        (request_data[lane]),
       .accepted_pulse      (accepted[lane]),
       .category_drop_pulse (category_drop[lane]),
-      .bad_record_pulse    (bad_record[lane])
+      .bad_record_pulse    (bad_record[lane]),
+      .held_off_pulse      (stall[lane])
     );
   end
 
@@ -178,8 +179,7 @@ module soria_fh
     .advance       (advance),
     .req_valid     (req_valid),
     .req_data      (req_data),
-    .req_credit    (bank_credit),
-    .stall_pulse   (stall)
+    .req_credit    (bank_credit)
   );
 
   // Spine transport

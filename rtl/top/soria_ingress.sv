@@ -22,7 +22,8 @@ module soria_ingress
 
   output logic                    accepted_pulse,
   output logic                    category_drop_pulse,
-  output logic                    bad_record_pulse
+  output logic                    bad_record_pulse,
+  output logic                    held_off_pulse
 );
 
   localparam int STORED_LO = REC_SIZE_LO;
@@ -41,6 +42,7 @@ module soria_ingress
   logic                                head_load;
   logic                                tail_load;
   logic                                accepted_q;
+  logic                                held_off_q;
 
   // Decode of the head record
   logic [3:0]                          head_category;
@@ -108,6 +110,15 @@ module soria_ingress
       head_valid_q <= head_valid_d;
       tail_valid_q <= tail_valid_d;
       accepted_q <= push;
+    end
+  end
+
+  // Held-off record at the port, for LANE_STALLED
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      held_off_q <= 1'b0;
+    end else begin
+      held_off_q <= rx_valid & ~rx_ready;
     end
   end
 
@@ -247,6 +258,7 @@ module soria_ingress
   assign request_data = stage3_request_q;
 
   assign accepted_pulse = accepted_q;
+  assign held_off_pulse = held_off_q;
   assign category_drop_pulse = category_drop_q;
   assign bad_record_pulse = bad_record_q;
 
