@@ -18,9 +18,8 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # Landing checks
 # The function checks of both levels, the bank's flow through placement with
 # its gate, the equivalence of the placed bank with the RTL, the early
-# sign-off of both placed levels, the project's own floorplan, scan and
-# four-state checks, the RTL and bench of the ECO's patched copy, and that
-# bench failing on the release's RTL.
+# sign-off of both placed levels, and the project's own floorplan, scan and
+# four-state checks.
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
@@ -36,17 +35,13 @@ ci:
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \
-	  xcheck         "$(MAKE) xcheck" \
-	  function-eco   "$(MAKE) eco-source && $(SIGNOFF) run signoff/soria_fh_eco1.toml --only lock,design,bench --out $(CI_DIR)/function-eco -j 8" \
-	  eco-bench-1.0  "$(MAKE) eco-bench-on-release"
+	  xcheck         "$(MAKE) xcheck"
 
 include tools/tools.mk
 -include flow/flow.mk
--include flow/eco1.mk
 
-# The top as shipped: release 1.1 ships the ECO on the release 1.0 top.
-# SHIPPED_TOP_DIR=$(BUILD)/soria_fh gives the checks below on release 1.0.
-SHIPPED_TOP_DIR ?= $(ECO_DIR)
+# The top as shipped, for the checks below
+SHIPPED_TOP_DIR ?= $(TOP_DIR)
 
 # Floorplan and scan targets of both placed levels
 # OpenROAD reads the two DEFs into databases of their own, which the router
@@ -62,7 +57,6 @@ check-floorplan: $(BUILD)/$(BANK)/5_place.odb $(BUILD)/$(TOP)/5_place.odb $(BANK
 	  status=$$?; grep -v '^\[INFO ODB' $(BUILD)/check_floorplan.log; exit $$status
 
 include tools/scan_sim.mk
-include tools/eco.mk
 
 # Flat timing of both levels
 # One session for each mode and corner, side by side, each with the top's and
@@ -145,7 +139,6 @@ DRC_JOBS   ?= 4
 PYTHON_EXE ?= python3
 DRC_DIE_soria_bank := 114.48 126.63
 DRC_DIE_soria_fh   := 557.28 348.30
-DRC_DIE_soria_fh_eco1 := $(DRC_DIE_soria_fh)
 
 drc-seeds-%:
 	@for seed in $(DRC_SEEDS); do \
@@ -156,13 +149,6 @@ drc-seeds-%:
 drc-coverage-%: scripts/drc_coverage.py
 	$(PYTHON_EXE) scripts/drc_coverage.py --die $(DRC_DIE_$*) --out $(BUILD)/drc_coverage_$*.txt \
 	  whole=$(BUILD)/signoff/$* $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/drc-seed-$*-$(seed))
-
-# DRC windows that hold a cell that the ECO added or removed, and whether the
-# draws of make drc-coverage-soria_fh_eco1 covered them
-drc-eco-windows: scripts/eco_drc_windows.py
-	$(PYTHON_EXE) scripts/eco_drc_windows.py --start $(BUILD)/$(TOP)/6_final.def --eco $(ECO_DIR)/6_final.def \
-	  --coverage $(BUILD)/drc_coverage_soria_fh_eco1.txt --die $(DRC_DIE_soria_fh_eco1) >$(BUILD)/drc_eco_windows.txt
-	@tail -1 $(BUILD)/drc_eco_windows.txt
 
 # Targets that sign-off does not measure, on the final layouts
 .PHONY: check-targets
@@ -185,7 +171,7 @@ check-targets: scripts/check_targets.tcl
 # and flat-timing. The flat timing must be newer than the top's netlist, so
 # that its reports belong to the layout handed off. HANDOFF_BANK_DIR and
 # HANDOFF_TOP_DIR name the layout folders handed off (6_final.* and views/),
-# for a top built in another folder, such as one from an ECO.
+# for a top built in another folder.
 .PHONY: handoff handoff-sdc
 
 HANDOFF_DIR      ?= $(BUILD)/handoff
@@ -273,8 +259,8 @@ handoff-timing-%: scripts/handoff_timing.tcl
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(HANDOFF_TIMING_DIR)/$*/timing.log | head -20; exit 1; }
 
 # Sign-off
-# Both levels from the RTL to GDS and views, the ECO on the release 1.0 top,
-# the sign-off command on the bank and then on the top as shipped (which
+# Both levels from the RTL to GDS and views, the sign-off command on the
+# bank and then on the top (which
 # needs the bank's passing run), and the project's own checks on the final
 # layouts. Every step runs, and the summary counts the failures.
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -283,17 +269,17 @@ handoff-timing-%: scripts/handoff_timing.tcl
 SIGNOFF_DIR   := $(BUILD)/signoff-all
 SIGNOFF_FLAGS ?=
 
-layout: finish-bank views-bank finish-top views-top eco
+layout: finish-bank views-bank finish-top views-top
 
 signoff: layout
 	scripts/run_checks.sh $(SIGNOFF_DIR) \
 	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8 $(SIGNOFF_FLAGS)" \
-	  signoff-top    "$(SIGNOFF) run signoff/soria_fh_eco1.toml -j 8 $(SIGNOFF_FLAGS)" \
+	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8 $(SIGNOFF_FLAGS)" \
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
-	  equiv-top      "$(MAKE) equiv-top-eco" \
+	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
-	  scan-top       "$(MAKE) scan-sim-top-eco" \
-	  xcheck         "$(MAKE) xcheck-eco"
+	  scan-top       "$(MAKE) scan-sim-top" \
+	  xcheck         "$(MAKE) xcheck"

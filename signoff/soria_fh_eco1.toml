@@ -1,247 +1,0 @@
-# =============================================================================
-# soria_fh_eco1.toml : sign-off of the top after the LANE_STALLED ECO
-# =============================================================================
-
-# The design is the patched copy that make builds in build/eco1_source. The
-# reference netlist is that copy synthesized as the release was, and the
-# layout is the ECO on the released top's final database. The rest is as in
-# soria_fh.toml.
-include = "signoff/soria_fh.limits.toml"
-design  = "$eco_source/design.json"
-
-# make eco-bench-on-release points eco_source at a copy with the release's
-# RTL, on which the ECO's bench must fail.
-[vars]
-eco_source = "build/eco1_source"
-
-[files]
-synth = "$eco_source/build/soria_fh/1_synth.v"
-def   = "build/soria_fh_eco1/6_final.def"
-gds   = "build/soria_fh_eco1/6_final.gds"
-
-# Frozen from the released top
-# The outline, pins, pin order and ports stay, and so does every released
-# cell where it was, bar the cells that the change removes. The clock tree
-# keeps its cells and places. Its sinks change by the four stall registers
-# that go and the four held-off registers that come, each on the leaf net
-# of its lane's ready register.
-[frozen]
-start  = "build/soria_fh/6_final.def"
-keep   = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = [
-  "u_crossbar.g_lane[0].stall_q$_DFF_P_", "u_crossbar.g_lane[1].stall_q$_DFF_P_",
-  "u_crossbar.g_lane[2].stall_q$_DFF_P_", "u_crossbar.g_lane[3].stall_q$_DFF_P_",
-  "g_lane[0].u_ingress.held_off_q$_DFF_P_", "g_lane[1].u_ingress.held_off_q$_DFF_P_",
-  "g_lane[2].u_ingress.held_off_q$_DFF_P_", "g_lane[3].u_ingress.held_off_q$_DFF_P_",
-  "_33104_", "_33209_", "_33308_", "_33345_", "load_slew23647"
-]
-reason = "the ECO removes the four stall registers, the AND gates of their inputs and a buffer that fed one of them alone, and adds four held-off registers"
-
-# ECO targets
-# The patch, synthesized, adds a register, an inverter and an AND3 a lane
-# (12 cells) and removes a register and an AND2 a lane (8). The layout adds
-# two delay cells a lane, for hold from the rx pin, and up to two buffers a
-# lane on the held-off net, which runs some 90 um from the ingress to the
-# counters: at most 28 cells added. A buffer that only fed a removed gate
-# may go with it: at most 12 removed. No released cell is resized or moved.
-# A lane touches 16 nets (the pin, two delay nets, the inverter, the AND3,
-# rx_ready, the reset net, the ready register's chain output, the held-off
-# output, the stall register's chain input, the clock and scan-enable nets of
-# both registers, and the two inputs of the removed gate), and each repair
-# buffer one more: at most 72 nets rerouted.
-[[goal]]
-figure = "cells_added"
-max    = 28
-
-[[goal]]
-figure = "cells_removed"
-max    = 12
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 72
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/soria_fh.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/soria_fh.shift.sdc"]
-
-# Macros
-[[macro]]
-name  = "fakeram_256x128"
-model = ["model/fakeram_256x128.sv"]
-
-[[macro]]
-name = "soria_bank"
-lef  = "build/soria_bank/views/soria_bank.lef"
-gds  = "build/soria_bank/6_final.gds"
-lib  = { slow = "build/soria_bank/views/soria_bank_slow.lib", typical = "build/soria_bank/views/soria_bank_typical.lib", fast = "build/soria_bank/views/soria_bank_fast.lib" }
-
-# Power
-# Feed points are the bumps of the specification's 40 um grid, each where its
-# own net's M9 and M8 straps cross under it, as the top's grid script lists
-# them in build/soria_fh/reports/bumps.rpt.
-[power]
-sources.VDD = [
-  ["M9", 16.840, 12.350], ["M9", 16.840, 92.350], ["M9", 16.840, 172.350],
-  ["M9", 16.840, 252.350], ["M9", 16.840, 332.350], ["M9", 56.840, 52.350],
-  ["M9", 56.840, 132.350], ["M9", 56.840, 212.350], ["M9", 56.840, 292.350],
-  ["M9", 96.840, 12.350], ["M9", 96.840, 92.350], ["M9", 96.840, 172.350],
-  ["M9", 96.840, 252.350], ["M9", 96.840, 332.350], ["M9", 136.840, 52.350],
-  ["M9", 136.840, 132.350], ["M9", 136.840, 212.350], ["M9", 136.840, 292.350],
-  ["M9", 176.840, 12.350], ["M9", 176.840, 92.350], ["M9", 176.840, 172.350],
-  ["M9", 176.840, 252.350], ["M9", 176.840, 332.350], ["M9", 216.840, 52.350],
-  ["M9", 216.840, 132.350], ["M9", 216.840, 212.350], ["M9", 216.840, 292.350],
-  ["M9", 256.840, 12.350], ["M9", 256.840, 92.350], ["M9", 256.840, 172.350],
-  ["M9", 256.840, 252.350], ["M9", 256.840, 332.350], ["M9", 296.840, 52.350],
-  ["M9", 296.840, 132.350], ["M9", 296.840, 212.350], ["M9", 296.840, 292.350],
-  ["M9", 336.840, 12.350], ["M9", 336.840, 92.350], ["M9", 336.840, 172.350],
-  ["M9", 336.840, 252.350], ["M9", 336.840, 332.350], ["M9", 376.840, 52.350],
-  ["M9", 376.840, 132.350], ["M9", 376.840, 212.350], ["M9", 376.840, 292.350],
-  ["M9", 416.840, 12.350], ["M9", 416.840, 92.350], ["M9", 416.840, 172.350],
-  ["M9", 416.840, 252.350], ["M9", 416.840, 332.350], ["M9", 456.840, 52.350],
-  ["M9", 456.840, 132.350], ["M9", 456.840, 212.350], ["M9", 456.840, 292.350],
-  ["M9", 496.840, 12.350], ["M9", 496.840, 92.350], ["M9", 496.840, 172.350],
-  ["M9", 496.840, 252.350], ["M9", 496.840, 332.350], ["M9", 536.840, 52.350],
-  ["M9", 536.840, 132.350], ["M9", 536.840, 212.350], ["M9", 536.840, 292.350]
-]
-sources.VSS = [
-  ["M9", 20.440, 55.950], ["M9", 20.440, 135.950], ["M9", 20.440, 215.950],
-  ["M9", 20.440, 295.950], ["M9", 60.440, 15.950], ["M9", 60.440, 95.950],
-  ["M9", 60.440, 175.950], ["M9", 60.440, 255.950], ["M9", 60.440, 335.950],
-  ["M9", 100.440, 55.950], ["M9", 100.440, 135.950], ["M9", 100.440, 215.950],
-  ["M9", 100.440, 295.950], ["M9", 140.440, 15.950], ["M9", 140.440, 95.950],
-  ["M9", 140.440, 175.950], ["M9", 140.440, 255.950], ["M9", 140.440, 335.950],
-  ["M9", 180.440, 55.950], ["M9", 180.440, 135.950], ["M9", 180.440, 215.950],
-  ["M9", 180.440, 295.950], ["M9", 220.440, 15.950], ["M9", 220.440, 95.950],
-  ["M9", 220.440, 175.950], ["M9", 220.440, 255.950], ["M9", 220.440, 335.950],
-  ["M9", 260.440, 55.950], ["M9", 260.440, 135.950], ["M9", 260.440, 215.950],
-  ["M9", 260.440, 295.950], ["M9", 300.440, 15.950], ["M9", 300.440, 95.950],
-  ["M9", 300.440, 175.950], ["M9", 300.440, 255.950], ["M9", 300.440, 335.950],
-  ["M9", 340.440, 55.950], ["M9", 340.440, 135.950], ["M9", 340.440, 215.950],
-  ["M9", 340.440, 295.950], ["M9", 380.440, 15.950], ["M9", 380.440, 95.950],
-  ["M9", 380.440, 175.950], ["M9", 380.440, 255.950], ["M9", 380.440, 335.950],
-  ["M9", 420.440, 55.950], ["M9", 420.440, 135.950], ["M9", 420.440, 215.950],
-  ["M9", 420.440, 295.950], ["M9", 460.440, 15.950], ["M9", 460.440, 95.950],
-  ["M9", 460.440, 175.950], ["M9", 460.440, 255.950], ["M9", 460.440, 335.950],
-  ["M9", 500.440, 55.950], ["M9", 500.440, 135.950], ["M9", 500.440, 215.950],
-  ["M9", 500.440, 295.950], ["M9", 540.440, 15.950], ["M9", 540.440, 95.950],
-  ["M9", 540.440, 175.950], ["M9", 540.440, 255.950], ["M9", 540.440, 335.950]
-]
-
-# Scan
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
-
-# Design rules
-# The SDC must state the same data slew and fanout limits.
-[timing]
-max_slew_ns = 0.227
-max_fanout  = 32
-
-# Port budgets
-# Ports outside the specification's lane and bus budgets (resets, test and
-# scan pins) get 20% of the period outside the block.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.16]
-output_ns = [0.0, 0.16]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.36]
-output_ns = [0.0, 0.32]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4
-
-# Structure
-[[allow]]
-what   = "constant_output"
-names  = [
-  "ev0_data[0]", "ev0_data[1]", "ev1_data[0]", "ev1_data[1]",
-  "ev2_data[0]", "ev2_data[1]", "ev3_data[0]", "ev3_data[1]",
-  "ev4_data[0]", "ev4_data[1]", "ev5_data[0]", "ev5_data[1]",
-  "ev6_data[0]", "ev6_data[1]", "ev7_data[0]", "ev7_data[1]"
-]
-reason = "the event's two reserved bits are zero by the interface specification"
-
-[[allow]]
-what   = "unread_input"
-names  = [
-  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]",
-  "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
-  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
-  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
-  "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
-  "ahb_haddr[30]", "ahb_haddr[31]"
-]
-reason = "the slave decodes word offsets 0x000 to 0xFFF; hsel selects it and hsize must be a word"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
-reason = "every beat is taken as a single transfer, NONSEQ and SEQ alike, and no protection level is refused"
-
-[[allow]]
-what   = "unread_input"
-names  = [
-  "rx0_data[0]", "rx0_data[1]", "rx0_data[2]", "rx1_data[0]", "rx1_data[1]", "rx1_data[2]",
-  "rx2_data[0]", "rx2_data[1]", "rx2_data[2]", "rx3_data[0]", "rx3_data[1]", "rx3_data[2]"
-]
-reason = "the record's three reserved bits are ignored by the interface specification"
-
-# Crossings
-# The reset bypass is listed ahead of the synchronizer, so that it takes the
-# pin's paths to the reset registers and the synchronizer the rest.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["u_reset.core_reset_q", "u_reset.ready_reset_q"]
-modes  = ["func"]
-reason = "test-mode bypass of the reset synchronizer; with test_mode held low the registers take the synchronizer's output, which the equivalence proof with test_mode low shows"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "the core reset pin, asynchronous at both edges, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bridge_fab.request_q", "u_bridge_core.acknowledge_q", "u_reset.core_ready_q"]
-reason = "the bridge's four-phase request and acknowledge and the core-ready flag, levels held until the other side answers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge_fab.staging_data_q", "u_bridge_fab.staging_set_q", "u_bridge_fab.staging_way_q", "u_bridge_fab.staging_bank_q", "u_bridge_fab.command_read_q", "u_bridge_fab.command_index_q"]
-reason = "staged word and command, held from before the request rises until the acknowledge; the core side takes them on the synchronized rising request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_bridge_core.read_data_q"]
-reason = "counter value captured before the acknowledge rises and held until the request falls; the fabric side takes it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_in"]
-modes  = ["func"]
-reason = "with scan_en held low the scan inputs reach only SI pins, which every scan flop ignores; the shift mode times them"

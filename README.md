@@ -12,20 +12,24 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
 ![Routed top level (layout built from commit 55fc010, signed off in run R11): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: release 1.1 is signed off under the limits of the RTL freeze.**
-Release 1.1 changes one register, `LANE_STALLED`, which now counts the
-records held off at each lane's port (interface specification, Counters and
-Revisions). The change is an ECO on the release 1.0 top's routed database
-(`flow/eco1/`, with the RTL, model and bench change as the patch
-`eco/lane_stalled.patch`); the bank is unchanged. The bank's figures come
-from the layout built from commit 55fc010 (run R10, SIGNOFF PASS, 28 checks).
-The shipped top is the ECO on the top of that commit (run E2): its sign-off
-passed every check (runs R12 and R12b, and all of them in one run in the
-release run REL2; `signoff/soria_fh_eco1.toml`, with frozen outline, pins,
-ports, placement and clock tree and the ECO's own goals), the flat timing and clock-slew checks read as on release 1.0, the
-ECO netlist is proved equal to the patched RTL, and the scan and four-state
-checks pass. `signoff/pending` is empty. Each figure names the run that made
-it, recorded in `runs/`. Known weaknesses are listed at the end.
+**Status: release 1.1 is the released design. Main holds the work on
+release 1.2, which rebuilds the core clock of both levels and recovers hold
+padding, and is not signed off yet.** Release 1.1 changed one register,
+`LANE_STALLED`, which counts the records held off at each lane's port
+(interface specification, Counters and Revisions). It shipped as an ECO on
+the release 1.0 top's routed database. On main that change is part of the
+RTL, model and bench, and the top is built from the RTL again. Open items
+stand in `tb/pending`, the one list of open items that the sign-off command
+reads while the bench is locked.
+
+Each release is rebuilt from its own commit, in a clean clone with the locked
+limits beside it, by `make signoff` (add `SIGNOFF_FLAGS=--release` for the
+release bars) and then `make handoff handoff-timing`:
+
+| release | commit | what `make signoff` builds there |
+|---|---|---|
+| 1.0 | a056646 | both levels from the RTL |
+| 1.1 | 511ea82 | both levels of release 1.0, then the ECO on the top (`flow/eco1/`, `eco/lane_stalled.patch`) |
 
 ## Release 1.1
 
