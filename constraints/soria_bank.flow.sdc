@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] soria_bank.func.sdc]
 unset_case_analysis [get_ports {test_mode scan_en}]
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 480 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_edge -min -11 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min 4 [get_ports {test_mode scan_en}]
 
 # Setup of the test pins is judged only at sign-off, in the shift mode at 10 ns.
 # Timed here at 480 ps, scan_en to the SRAM enables could not be held for hold

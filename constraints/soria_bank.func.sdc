@@ -42,38 +42,38 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Port budgets
 # Outside the bank, inputs take 480 ps (60%) and outputs 520 ps (65%), from the
-# worst of the eight placements. Hold figures come from the closest one. A top
-# register beside the pin edge is clocked up to 30 ps before the bank's mean
-# arrival, and the kit's fastest flop gives its output 20.7 ps after the clock
-# at FF (19.7 ps with the early derate), so an input can change 11 ps before
-# the bank's edge. A top register that captures an output can be clocked 30 ps
-# after that edge and needs up to 8 ps of hold, so an output holds for 38 ps.
+# worst of the eight placements. Hold figures come from the closest one. The top's
+# boundary registers are clocked within 15 ps of the bank's mean arrival, and
+# the kit's fastest flop gives its output 19.7 ps after the clock at FF with
+# the early derate, so an input holds for 4 ps after the bank's edge. A top
+# register that captures an output can be clocked 15 ps after that edge and
+# needs up to 8 ps of hold, so an output holds for 23 ps.
 set core_edge [at_mean_arrival core_clk]
 
 # Request lanes
 set_input_delay {*}$core_edge -max 480 [get_ports {req?_valid req?_data*}]
-set_input_delay {*}$core_edge -min -11 [get_ports {req?_valid req?_data*}]
+set_input_delay {*}$core_edge -min 4 [get_ports {req?_valid req?_data*}]
 set_output_delay {*}$core_edge -max 520 [get_ports req_credit*]
-set_output_delay {*}$core_edge -min -38 [get_ports req_credit*]
+set_output_delay {*}$core_edge -min -23 [get_ports req_credit*]
 
 # Table writes
 set_input_delay {*}$core_edge -max 480 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
-set_input_delay {*}$core_edge -min -11 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
+set_input_delay {*}$core_edge -min 4 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
 set_output_delay {*}$core_edge -max 520 [get_ports {tw_done table_ready}]
-set_output_delay {*}$core_edge -min -38 [get_ports {tw_done table_ready}]
+set_output_delay {*}$core_edge -min -23 [get_ports {tw_done table_ready}]
 
 # Events
 set_output_delay {*}$core_edge -max 520 [get_ports {ev_valid ev_miss ev_data*}]
-set_output_delay {*}$core_edge -min -38 [get_ports {ev_valid ev_miss ev_data*}]
+set_output_delay {*}$core_edge -min -23 [get_ports {ev_valid ev_miss ev_data*}]
 
 # Reset
 # core_rst_n is the output of the top's reset pipeline register and is
 # synchronous here, so it is timed like the request lanes.
 set_input_delay {*}$core_edge -max 480 [get_ports core_rst_n]
-set_input_delay {*}$core_edge -min -11 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 4 [get_ports core_rst_n]
 
 # Scan chains
 set_input_delay {*}$core_edge -max 480 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min -11 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 4 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 520 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min -38 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min -23 [get_ports scan_out*]

@@ -46,26 +46,26 @@ set core_edge [at_mean_arrival core_clk]
 
 # Request lanes
 set_input_delay {*}$core_edge -max 6000 [get_ports {req?_valid req?_data*}]
-set_input_delay {*}$core_edge -min -11 [get_ports {req?_valid req?_data*}]
+set_input_delay {*}$core_edge -min 4 [get_ports {req?_valid req?_data*}]
 set_output_delay {*}$core_edge -max 6500 [get_ports req_credit*]
-set_output_delay {*}$core_edge -min -38 [get_ports req_credit*]
+set_output_delay {*}$core_edge -min -23 [get_ports req_credit*]
 
 # Table writes
 set_input_delay {*}$core_edge -max 6000 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
-set_input_delay {*}$core_edge -min -11 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
+set_input_delay {*}$core_edge -min 4 [get_ports {tw_valid tw_way* tw_set* tw_data*}]
 set_output_delay {*}$core_edge -max 6500 [get_ports {tw_done table_ready}]
-set_output_delay {*}$core_edge -min -38 [get_ports {tw_done table_ready}]
+set_output_delay {*}$core_edge -min -23 [get_ports {tw_done table_ready}]
 
 # Events
 set_output_delay {*}$core_edge -max 6500 [get_ports {ev_valid ev_miss ev_data*}]
-set_output_delay {*}$core_edge -min -38 [get_ports {ev_valid ev_miss ev_data*}]
+set_output_delay {*}$core_edge -min -23 [get_ports {ev_valid ev_miss ev_data*}]
 
 # Reset
 set_input_delay {*}$core_edge -max 6000 [get_ports core_rst_n]
-set_input_delay {*}$core_edge -min -11 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 4 [get_ports core_rst_n]
 
 # Scan chains
 set_input_delay {*}$core_edge -max 6000 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min -11 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 4 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 6500 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min -38 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min -23 [get_ports scan_out*]

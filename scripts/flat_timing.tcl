@@ -7,7 +7,7 @@ set corner     $::env(FLAT_CORNER)
 set sdc        $::env(FLAT_SDC)
 set out_dir    $::env(FLAT_DIR)
 set platform   $::env(PLATFORM_DIR)
-set skew_limit 30.0
+set skew_limit 15.0
 file mkdir $out_dir
 
 # Physical views

@@ -57,19 +57,19 @@ max_fanout  = 32
 
 # Port budgets
 # Setup shares of the period from the specification's budget table; hold from
-# the closest placement (top register up to 30 ps early, fastest flop output).
+# the closest placement (top register up to 15 ps early, fastest flop output).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [-0.011, 0.48]
-output_ns = [-0.038, 0.52]
+input_ns  = [0.004, 0.48]
+output_ns = [-0.023, 0.52]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [-0.011, 6.0]
-output_ns = [-0.038, 6.5]
+input_ns  = [0.004, 6.0]
+output_ns = [-0.023, 6.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
