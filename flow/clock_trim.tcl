@@ -172,7 +172,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin -1
+repair_hold -1
 set locked {}
 set repaired 0
 foreach inst [$block getInsts] {

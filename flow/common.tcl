@@ -43,6 +43,24 @@ source flow/$level/settings.tcl
 # edge flops have no use here.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*}
 
+# Hold repair with delay cells
+# Pads are built from the kit's delay cells alone, the larger ones first, so
+# that a pad of 30 ps takes one HB4 rather than a chain of the smallest cell.
+# The smallest delay cell then trims what is left. Buffers stay out, since
+# their delay per cell is lower still.
+proc repair_hold {margin args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set small_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */BUF*}]
+  unset_dont_use $delay_cells
+  set_dont_use $small_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_use $small_cells
+  set_dont_use $::dont_use_cells
+  unset_dont_use $delay_cells
+}
+
 # Clock slew targets at SS
 # The tree is built to half the SDC's clock-path limit of 90 ps, which keeps
 # its edges as sharp as the bank clock trim asks. The clock wires that the

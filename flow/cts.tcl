@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl : clock gates, the level's clock tree, repair
+# cts.tcl : the level's clock tree, then repair
 # =============================================================================
 
 source flow/common.tcl
@@ -12,19 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Stronger clock gates
-# A lane queue entry's gate clocks 169 flops. Behind an ICGx1 that takes two
-# buffer levels, so the tree clocks the gate about 170 ps ahead of its flops,
-# and its enable, which comes from the request pins, misses the gating check.
-# An ICGx4 drives the leaf buffers itself.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-  }
-}
-detailed_placement
-
 # Clock structure of the level
 # Each level's script builds its tree, then reads the constraints with the
 # clock propagated, so that port budgets follow the tree.
@@ -33,12 +20,10 @@ source flow/$level/clock_tree.tcl
 # Repair at both corners
 # Hold keeps 5 ps in hand, since a flat reading across both levels finds hold
 # inside a partition some 5 ps worse than the partition alone. The SRAM
-# inputs ask 50 ps of hold and the request pins may change 11 ps before the
-# mean clock edge, so hold repair may add buffers up to half the cell count,
-# and it may use the kit's delay cells (HB*xp67), which the platform bars.
+# inputs ask 50 ps of hold, so hold repair may add cells up to half the cell
+# count, from the kit's delay cells (HB*xp67), which the platform bars.
 repair_timing -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_hold 5 -max_buffer_percent 50
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_legality.rpt
 estimate_parasitics -placement

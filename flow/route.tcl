@@ -25,7 +25,7 @@ tee -file $reports/route_global.rpt -append {report_worst_slack -min -digits 1}
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_hold 5 -max_buffer_percent 50
 
 # Slack given back for power
 # Repair takes SLVT cells wherever they gain time, which on a level of long
@@ -73,7 +73,7 @@ if {[info exists routed_setup_margin]} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin -1
+repair_hold -1
 detailed_placement
 global_route -end_incremental
 detailed_route \
