@@ -21,7 +21,14 @@ read_spef $views/${level}_$suffix.spef
 
 write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib
 
-# The level blocks every layer that it uses over its whole outline.
+# The level blocks every layer that it uses over its whole outline. Clock
+# ports are marked as such in the abstract, which takes a pin's use from its
+# block terminal.
 if {$corner eq "SS"} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      [[ord::get_db_block] findBTerm [get_full_name $source]] setSigType CLOCK
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
