@@ -39,6 +39,8 @@ ci:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/insertion.mk
+-include flow/hold_cells.mk
 
 # The top as shipped, for the checks below
 SHIPPED_TOP_DIR ?= $(TOP_DIR)
@@ -260,9 +262,11 @@ handoff-timing-%: scripts/handoff_timing.tcl
 
 # Sign-off
 # Both levels from the RTL to GDS and views, the sign-off command on the
-# bank and then on the top (which
-# needs the bank's passing run), and the project's own checks on the final
-# layouts. Every step runs, and the summary counts the failures.
+# bank and then on the top (which needs the bank's passing run), and the
+# project's own checks on the final layouts: flat timing with the boundary
+# skew, targets, clock slew and insertion, hold-repair cells, equivalence,
+# floorplan, scan shift on the final netlists and the four-state run. Every
+# step runs, and the summary counts the failures.
 # SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
 
@@ -278,8 +282,10 @@ signoff: layout
 	  flat-timing    "$(MAKE) flat-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
+	  insertion      "$(MAKE) check-clock-insertion" \
+	  hold-cells     "$(MAKE) hold-breakdown check-hold-cells" \
 	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \
-	  scan-bank      "$(MAKE) scan-sim-bank" \
-	  scan-top       "$(MAKE) scan-sim-top" \
+	  scan-bank      "$(MAKE) scan-sim-bank-final" \
+	  scan-top       "$(MAKE) scan-sim-top-final" \
 	  xcheck         "$(MAKE) xcheck"
