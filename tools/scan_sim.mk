@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_sim.mk : poppy scan shift runs on the placed netlists
+# scan_sim.mk : poppy scan shift runs on the placed and final netlists
 # =============================================================================
 
 .PHONY: scan-sim-bank scan-sim-top
@@ -51,3 +51,34 @@ scan-sim-top: $(SCAN_DIR)/soria_fh/5_place.v $(SCAN_DIR)/soria_bank/5_place.v $(
 	  +chains=$(BUILD)/soria_fh/reports/scan_chains.txt \
 	  +bank_chains=$(BUILD)/soria_bank/reports/scan_chains.txt, \
 	  $(SCAN_DIR)/soria_fh/scan_sim.log)
+
+# Shift runs on the final netlists
+# The clock stage reorders the chains by clock arrival, so these runs take
+# the final chain lists. The final netlists lose their fill and tap cells,
+# which have no pins, and the clock gates of every size share the model of
+# the x1 cell, renamed.
+.PHONY: scan-sim-bank-final scan-sim-top-final
+
+SCAN_GATES := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+SCAN_FINAL_MODELS := $(SCAN_MODELS) $(SCAN_GATES:%=$(SCAN_DIR)/gates/%.sv)
+
+$(SCAN_DIR)/gates/%.sv: model/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_R/$*/g' $< >$@
+
+$(SCAN_DIR)/%/6_final.v: $(BUILD)/%/6_final.v
+	mkdir -p $(@D)
+	grep -v -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\(\);$$' $< >$@
+
+scan-sim-bank-final: $(SCAN_DIR)/soria_bank/6_final.v $(SCAN_FINAL_MODELS)
+	$(call scan_run,soria_bank_scan_tb, \
+	  $(SCAN_BENCH) tests/scan/soria_bank_scan_tb.sv $< $(SCAN_FINAL_MODELS) \
+	  +chains=$(BUILD)/soria_bank/reports/scan_chains_final.txt, \
+	  $(SCAN_DIR)/soria_bank/scan_sim_final.log)
+
+scan-sim-top-final: $(SCAN_DIR)/soria_fh/6_final.v $(SCAN_DIR)/soria_bank/6_final.v $(SCAN_FINAL_MODELS)
+	$(call scan_run,soria_fh_scan_tb, \
+	  $(SCAN_BENCH) tests/scan/soria_fh_scan_tb.sv $< $(SCAN_DIR)/soria_bank/6_final.v $(SCAN_FINAL_MODELS) \
+	  +chains=$(BUILD)/soria_fh/reports/scan_chains_final.txt \
+	  +bank_chains=$(BUILD)/soria_bank/reports/scan_chains_final.txt, \
+	  $(SCAN_DIR)/soria_fh/scan_sim_final.log)

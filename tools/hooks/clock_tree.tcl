@@ -12,4 +12,20 @@
 # Without -max_slew the builder aims at the SDC's clock-path limit, which is
 # twice the flow's slew target; the looser edges share buffers between bank
 # clock pins and spread the banks' arrivals.
-clock_tree_synthesis -max_skew 20 -latency_as_skew -max_slew $clock_tree_slew
+#
+# Where the level's script names the nets to build on (clock_tree_nets), the
+# builder builds below them alone, from the level's cells (clock_tree_buffers),
+# and leaves the level's own trunk as it is.
+if {[info exists clock_tree_nets]} {
+  clock_tree_synthesis -clk_nets $clock_tree_nets -buf_list $clock_tree_buffers \
+    -max_skew $clock_tree_skew -latency_as_skew -max_slew $clock_tree_slew
+} else {
+  clock_tree_synthesis -max_skew $clock_tree_skew -latency_as_skew -max_slew $clock_tree_slew
+}
+
+# Below the taps of a level's own trunk the builder builds each named net's
+# tree apart, so the trees behind clock gates come out later than the rest.
+# repair_clock_tree evens them out under the same bound.
+if {[info exists clock_tree_nets]} {
+  repair_clock_tree -max_skew $clock_tree_skew
+}
