@@ -6,7 +6,9 @@ The plan was reviewed before design work, against the requirements alone.
 Concrete cases were worked through it step by step, and only faults that a
 failing case could show were reported. Findings R1 to R11 come from the
 first review and S1 to S5 from a second one. Each was settled in the plan or
-in the specification, and each is covered by a test or run.
+in the specification, and each is covered by a test or run. Findings C1 to C4
+come from the review of release 1.2's clock distribution and hold recovery,
+which changed the architecture and was reviewed alike.
 
 Testbench runs are named by their plusargs (``test=NAME``). The top-level
 testbench has twelve runs, ``smoke``, ``categories``, ``ways``,
@@ -206,3 +208,50 @@ the reason for none, and what covers it.
        checked exactly on every uncontended lookup of every bank.
      - ``test=smoke``, ``test=distinct`` and ``test=workload`` (the exact
        latency of every uncontended lookup), sign-off ``goals``
+   * - C1
+     - The first re-derived input hold budget charged the OCV of the top's
+       clock paths below the root to the bank, about -(15 + 16.5) + 19 =
+       -12.5 ps at SS and -5.9 ps at FF, no looser than release 1.1's
+       -11 ps. Every pad would then be built in all eight copies, and the
+       13,000-cell target could not be met.
+     - high
+     - The bank's input hold budget comes from the 15 ps boundary skew and
+       the fastest flop output alone (+4 ps, outputs hold 23 ps). OCV below
+       the root is left to the top's own hold repair. Release 1.1's 26,570
+       hold cells were first broken down by endpoint group, which showed the
+       scan links as the largest group (10,952 in the banks), so the clock
+       stage reorders each chain by clock arrival before hold repair.
+     - ``make hold-breakdown`` on release 1.1 (``runs/c1_hold_breakdown.rst``)
+       and on release 1.2, ``make check-hold-cells``, ``make flat-timing``
+       (flat hold in every placement), sign-off ``slack`` on the top
+   * - C2
+     - The bank's port registers move to a new tree at about 200 ps while the
+       SRAM clock taps stay at about 238 ps, so every SRAM input loses about
+       38 ps of hold at SS and 21 ps at FF in all eight copies.
+     - high
+     - The bank's tree is built by script, and each SRAM clock pin gets a
+       branch of its own at the depth of the registers, aimed at the mean
+       arrival of the registers that launch into it. No SRAM stays on the
+       old structure.
+     - ``make check-clock-insertion`` (latest register or SRAM clock pin of
+       the bank's views), the SRAM-input row of ``make hold-breakdown``,
+       sign-off ``slack`` on the bank (the SRAM read path at SS)
+   * - C3
+     - The SLVT limit is a share of all cells. Removing half the die's hold
+       cells shrinks the count by about 9%, and up to 15% in a bank, so a
+       share near the ceiling can pass 28% with no SLVT cell added.
+     - medium
+     - The SLVT share of each level is checked on every layout of the
+       release, and the new clock cells, which are SLVT, are counted in it.
+     - ``make check-targets`` (SLVT share of each level) in ``make signoff``
+   * - C4
+     - The insertion by which the chip advances ``core_clk`` falls from
+       624.5 ps to at most 450 ps at SS. A chip that keeps release 1.1's
+       advance clocks every register about 175 ps (SS) and 104 ps (FF) early,
+       which breaks hold at the strategy block on ``evB``.
+     - low
+     - The new insertion is a hand-off change, stated per corner in the
+       integration notes as a change from release 1.1 and carried by the
+       timing views.
+     - Clock arrival table of the integration notes, ``make
+       check-clock-insertion``, ``make handoff handoff-timing``

@@ -240,27 +240,97 @@ Clock gating is used throughout. The bank's RTL places 28 gates through
 read, compare, rescale, event and holding register group. Synthesis adds a gate
 for every group of eight or more register bits that share an enable, 562 at the
 top and none in the bank. The scan step joins the test enable of every gate to
-``scan_en``, and the clock tree step gives every gate the kit's ICGx4 cell. A
-queue entry's gate clocks 169 flops, and an ICGx1 would need two buffer levels
-behind it. The tree would then clock the gate about 170 ps ahead of its flops,
-and its enable, which comes from the request pins, would miss the gating
-check.
+``scan_en``. The clock stage then sizes each gate for the registers that it
+drives, so that no buffer level stands below a gate: at the top a gate with up
+to four registers is an ICGx1, up to eight an ICGx2, and so on to ICGx8DC. In
+the bank each gate takes the size that brings its registers nearest the mean
+arrival of the queue entries (ICGx1 to ICGx8DC).
 
-The tree builder bounds the skew of each level's tree to 20 ps. The bank's
-SRAM clock pins are taken off the clock net while the tree is built. Each then
-gets a buffer of its own beside its pin, fed from the tree net that brings the
-pin nearest to the mean arrival at the bank's registers, so the SRAMs are
-clocked with the registers and not from a separate tree. A tap buffer beside
-that net's driver takes the 100 um wire down to the SRAM (with a repeater
-halfway where the edge would be too slow), so the net's other loads, among
-them the clock gates of the port registers, are not slowed by it. The bank's
-clock pin sits at the middle of its pin edge. The top's tree runs as a trunk
-along the spine and reaches each bank's clock pin early, by the insertion
-delay that the bank's timing view gives at each corner less 12 ps. Each bank's clock pin has
-a buffer of its own at the end of the trunk, and after routing that buffer is
-sized for the bank (the clock trim under Budgets). The clock budget across the
-boundary is given under Budgets.
+Both levels' core clock trees are built by script from placed cells that the
+scripts find by query, and the tree builder builds only below the top's taps.
+``fab_clk``, with 184 sinks in the west strip, keeps the tree builder's own
+tree.
 
+Top clock trunk
+---------------
+
+``core_clk`` enters on the west edge on the spine's axis. A driver beside the
+pin and repeaters every 100 um carry it along the axis on M6 to a root buffer
+at the middle of the bank columns (x = 290 um, the channel between columns 1
+and 2). From the root an H-tree reaches the four column taps: a buffer midway
+between columns 0 and 1 and one between columns 2 and 3, each 124.4 um from the
+root, and from each of those the two column taps 62.2 um away, so that every
+column tap is reached along equal wire through equal cells. Each column tap
+drives its column's two bank clock pins, 47.5 um north and south, each through a
+driver of its own beside the pin. The top's registers take their clock from the
+root too, by a repeated branch back west to the centre of the west and spine
+registers, and one east to the egress registers in the east strip, and the tree
+builder builds below each branch's tap with the clock gates as its sinks. Every
+register of the die therefore shares the pin-to-root trunk, 290 um long. Trunk,
+branches and taps are SLVT buffers (BUFx16f for the repeaters, BUFx24 for the
+root, the H-tree and the taps, BUFx12f for the bank drivers), held to M6 and M7
+by the router.
+
+The repeater pitch comes from the wire's resistance and the driver at SS. M6
+has 11.9 ohm and 0.176 fF per um. A BUFx16f (SLVT) at SS switches in 21 ps into
+about 22 fF at a 20 ps input edge, with an output edge of 23 ps and a drive
+resistance of about 0.33 kohm (the slope of its transition table). A 100 um
+stage carries 1.19 kohm and 17.6 fF of wire into a 4 fF input. Its wire delay
+is 0.69 x 1.19 kohm x (8.8 + 4) fF = 10.5 ps, and its far-end edge is the root
+sum of the driver's 23 ps and the wire's 2.2 x 1.19 kohm x 12.8 fF = 33.5 ps,
+which is 41 ps, within the tree's 45 ps aim. At 120 um the edge would reach
+51 ps. A stage therefore costs about 31.5 ps per 100 um, 0.32 ps per um, and
+the 290 um to the root about 100 ps. The run record of the trunk compares
+these figures with the routed layout.
+
+The branches are balanced at the clock stage. The bank's timing view gives the
+insertion of its latest register, and its port registers are clocked on average
+12 ps before it. The mean arrival of the top's boundary registers on each
+register branch is aimed at the banks' port registers, and delay cells at the
+start of the early branches, or ahead of the H-tree, make up the difference, so
+that the shared part stays long. Routed and extracted, the banks' long branches
+came out about 20 ps later against the top's short trees at SS than the
+clock stage's estimate had them, so the register branches aim that much later.
+After routing, the clock trim (under Budgets) resizes the first cell of each
+register branch and each bank's driver from flat measurements at SS and FF.
+
+Bank clock tree
+---------------
+
+The bank's tree has four cell levels from its clock pin to every register and
+SRAM, all SLVT. A root buffer below the pin, level with the taps, is the only
+load on the pin's net. BUFx24 taps on the root's net each feed up to eight
+clock gates or stand-ins. Each gate moves from its enable logic to the centre
+of its registers, and the ungated registers get a buffer in a gate's place, so
+that they keep the same depth. Leaves below each gate or stand-in drive compact
+clusters of at most 24 registers within 30 um, each placed a third of the way
+from its cluster towards its driver. Gates, stand-ins and leaves are sized in
+two rounds so that the mean arrival below each comes nearest that of the queue
+entries, within the 45 ps slew aim. A gate still more than 8 ps early at its
+smallest size gets a delay cell on its input. Every cell and net of the tree is
+kept as built through repair.
+
+Each SRAM clock pin gets a branch of its own at the same depth: a tap on the
+root's net level with the others, a drop part way down and a leaf 2 um from the
+pin. Sizes and two places of the drop are tried, and each choice is judged by
+its miss of the mean arrival of the registers that launch into the macro (the
+queue entries and the table-write register) plus the delay that it adds at the
+other taps. The SRAM's view has no internal clock delay, so the pin's arrival,
+with its 25 fF load and wire, is the macro's. No SRAM clock stays on another
+structure.
+
+Scan chains in clock order
+--------------------------
+
+The chains are stitched by place after global placement (under Test), and a
+shift link needs hold repair wherever its capturing flop is clocked later than
+its launching one. Once both trees stand, each chain keeps its flops and its
+ends but is walked again from the latest clock leaf to the earliest: flops of
+one leaf follow each other, a link between leaves never goes to one clocked
+more than 2 ps later, and among the leaves within that window of the latest one
+left, the nearest comes next. The clock stage writes the new order as
+``scan_chains_final.txt``, which the scan shift runs on the final netlists
+read.
 
 ======
 Resets

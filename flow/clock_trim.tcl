@@ -2,6 +2,11 @@
 # clock_trim.tcl : bank clock drivers sized for boundary skew, on the routed top
 # =============================================================================
 #
+# The first cell of each register branch of the trunk is sized first, so
+# that the mean of its boundary registers meets that of the banks' port
+# registers at both corners, as far as one cell can move it. The bank
+# drivers are then sized as below, against the branches so moved.
+#
 # The specification's clock budget holds each bank's port registers and the
 # top's registers on the same paths within 30 ps of each other at SS and FF.
 # The tree builder reaches each bank's clock pin through a buffer of its own,
@@ -29,26 +34,45 @@ set block [ord::get_db_block]
 # clock for a few ps of skew
 set slew_limit 45.0
 
-# Tables of both corners: {bank {cell {corner {skew slew}}}} and the drivers
-set tables  {}
-set drivers {}
-set current {}
+# Tables of both corners: {bank {cell {corner {bank_early bank_late spans slew}}}},
+# where spans holds the top's earliest and latest registers of each register
+# branch, and {branch {cell {corner {mean bank_mean slew}}}}
+set tables   {}
+set branches {}
+set drivers  {}
+set current  {}
 foreach corner {SS FF} {
   set file [open $reports/clock_trim_$corner.txt]
   foreach line [split [read $file] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} {
       continue
     }
-    if {[llength $line] != 8} {
+    if {[lindex $line 0] eq "branch"} {
+      if {[llength $line] != 6} {
+        error "clock_trim: unreadable line in clock_trim_$corner.txt: $line"
+      }
+      lassign $line word branch cell mean bank_mean slew
+      if {[string index $cell end] eq "*"} {
+        set cell [string range $cell 0 end-1]
+        dict set current $branch $cell
+      }
+      dict set branches $branch $cell $corner [list $mean $bank_mean $slew]
+      continue
+    }
+    if {[llength $line] < 8 || [llength $line] % 2} {
       error "clock_trim: unreadable line in clock_trim_$corner.txt: $line"
     }
-    lassign $line bank driver cell bank_early bank_late top_early top_late slew
+    lassign $line bank driver cell bank_early bank_late top_early top_late
+    set slew  [lindex $line end]
+    set spans [lrange $line 7 end-1]
+    if {[llength $spans] == 0} {
+      set spans [list $top_early $top_late]
+    }
     if {[string index $cell end] eq "*"} {
       set cell [string range $cell 0 end-1]
       dict set current $bank $cell
     }
-    set skew [expr {max($bank_late - $top_early, $top_late - $bank_early)}]
-    dict set tables $bank $cell $corner [list $skew $slew]
+    dict set tables $bank $cell $corner [list $bank_early $bank_late $spans $slew]
     dict set drivers $bank $driver
   }
   close $file
@@ -57,34 +81,94 @@ if {[dict size $tables] != 8} {
   error "clock_trim: tables cover [dict size $tables] banks, not 8"
 }
 
-# Choice: the least of the worse corner's skew; the current cell stays unless
-# another gains more than 0.5 ps
 set report [open $reports/clock_trim.rpt w]
+set changes {}
+
+# Register branches first
+# Each branch's first cell takes the cell that brings the mean arrival of its
+# boundary registers nearest the banks' port registers, at the worse corner.
+set shifts {}
+if {[dict size $branches] > 0} {
+  puts $report "Register branches: mean arrival at their boundary registers less that at the banks' port registers, in ps"
+  puts $report ""
+  puts $report [format "%-8s %-22s %6s %6s   %-22s %6s %6s" branch was SS FF now SS FF]
+}
+dict for {branch cells} $branches {
+  set was  [dict get $current $branch]
+  set best ""
+  dict for {cell corners} $cells {
+    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
+      error "clock_trim: $cell on the $branch branch lacks a corner"
+    }
+    if {[lindex [dict get $corners SS] 2] > $slew_limit} {
+      continue
+    }
+    set miss [tcl::mathfunc::max {*}[lmap corner {SS FF} {expr {abs([lindex [dict get $corners $corner] 0] - [lindex [dict get $corners $corner] 1])}}]]
+    if {$best eq "" || $miss < $best_miss - 0.5 || ($cell eq $was && $miss < $best_miss + 0.5)} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  foreach corner {SS FF} {
+    dict set shifts $corner $branch [expr {[lindex [dict get $cells $best $corner] 0] - [lindex [dict get $cells $was $corner] 0]}]
+  }
+  puts $report [format "%-8s %-22s %6.1f %6.1f   %-22s %6.1f %6.1f" $branch $was \
+    {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $was $corner] 0] - [lindex [dict get $cells $was $corner] 1]}}] \
+    $best {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $best $corner] 0] - [lindex [dict get $cells $best $corner] 1]}}]]
+  if {$best ne $was} {
+    dict set changes [dict get $drivers $branch] $best
+  }
+}
+if {[dict size $branches] > 0} {
+  puts $report ""
+}
+
+# Boundary skew of one bank's entry at one corner, the branches shifted as
+# chosen: the worse of the two gaps between the bank's and the top's spans
+proc boundary_skew {entry corner} {
+  lassign $entry bank_early bank_late spans
+  set early {}
+  set late  {}
+  set index 0
+  foreach {first last} $spans {
+    set shift 0.0
+    if {[dict size $::branches] > 0} {
+      set shift [dict get $::shifts $corner [lindex [dict keys $::branches] $index]]
+    }
+    if {$first != 0.0 || $last != 0.0} {
+      lappend early [expr {$first + $shift}]
+      lappend late  [expr {$last + $shift}]
+    }
+    incr index
+  }
+  return [expr {max($bank_late - [tcl::mathfunc::min {*}$early], [tcl::mathfunc::max {*}$late] - $bank_early)}]
+}
+
+# Bank drivers: the least of the worse corner's skew; the current cell stays
+# unless another gains more than 0.5 ps
 puts $report "Bank clock drivers: boundary skew in ps, worse of early and late gaps, at SS and FF"
 puts $report ""
 puts $report [format "%-8s %-24s %-22s %6s %6s   %-22s %6s %6s" bank driver was SS FF now SS FF]
-set changes {}
 dict for {bank cells} $tables {
   set was [dict get $current $bank]
   set best $was
-  set best_skew [expr {max([lindex [dict get $cells $was SS] 0], [lindex [dict get $cells $was FF] 0])}]
-  set was_skew $best_skew
+  set best_skew [expr {max([boundary_skew [dict get $cells $was SS] SS], [boundary_skew [dict get $cells $was FF] FF])}]
   dict for {cell corners} $cells {
     if {![dict exists $corners SS] || ![dict exists $corners FF]} {
       error "clock_trim: $cell on $bank lacks a corner"
     }
-    if {[lindex [dict get $corners SS] 1] > $slew_limit} {
+    if {[lindex [dict get $corners SS] 3] > $slew_limit} {
       continue
     }
-    set skew [expr {max([lindex [dict get $corners SS] 0], [lindex [dict get $corners FF] 0])}]
+    set skew [expr {max([boundary_skew [dict get $corners SS] SS], [boundary_skew [dict get $corners FF] FF])}]
     if {$skew < $best_skew - 0.5 || ($best ne $was && $skew < $best_skew)} {
       set best $cell
       set best_skew $skew
     }
   }
   puts $report [format "%-8s %-24s %-22s %6.1f %6.1f   %-22s %6.1f %6.1f" $bank [dict get $drivers $bank] \
-    $was {*}[lmap corner {SS FF} {lindex [dict get $cells $was $corner] 0}] \
-    $best {*}[lmap corner {SS FF} {lindex [dict get $cells $best $corner] 0}]]
+    $was {*}[lmap corner {SS FF} {boundary_skew [dict get $cells $was $corner] $corner}] \
+    $best {*}[lmap corner {SS FF} {boundary_skew [dict get $cells $best $corner] $corner}]]
   if {$best ne $was} {
     dict set changes [dict get $drivers $bank] $best
   }
@@ -199,7 +283,7 @@ check_antennas -report_file $reports/clock_trim_antenna.rpt
 extract_spef $level_dir/7_trim.spef
 read_spef $level_dir/7_trim.spef
 report_slack $report "after the repair"
-puts $report "[dict size $changes] drivers resized, $repaired cells added or resized by the repair"
+puts $report "[dict size $changes] drivers and branch cells resized, $repaired cells added or resized by the repair"
 close $report
 
 save_stage 7_trim

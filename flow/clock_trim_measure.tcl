@@ -114,11 +114,60 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
   }
 }
 
+# Register branches of the trunk
+# A top register belongs to the branch whose first cell moves its clock most
+# when that cell is made a small one. Every branch moves every register a
+# little, through the load on the root's net.
+set branches {}
+dict for {name driver} $drivers {
+  if {![string match u_bank* $name]} {
+    dict set branches $name [get_cells $driver]
+  }
+}
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set top_clock_pins [registers [get_cells *] top]
+set member_of {}
+set moved_by  {}
+dict for {branch cell} $branches {
+  set original [get_full_name [get_lib_cells -of_objects $cell]]
+  set before [lmap pin $top_clock_pins {arrival $pin}]
+  replace_cell $cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  foreach pin $top_clock_pins time $before {
+    set name  [get_full_name $pin]
+    set moved [expr {abs([arrival $pin] - $time)}]
+    if {$moved > 1.0 && (![dict exists $moved_by $name] || $moved > [dict get $moved_by $name])} {
+      dict set member_of $name $branch
+      dict set moved_by $name $moved
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells $original] 0]
+}
+
+# Earliest and latest of some top clock pins, by branch
+proc branch_spans {pins} {
+  set spans {}
+  foreach branch [dict keys $::branches] {
+    set members [lmap pin $pins {expr {[dict exists $::member_of [get_full_name $pin]] && [dict get $::member_of [get_full_name $pin]] eq $branch ? $pin : [continue]}}]
+    if {[llength $members] == 0} {
+      lappend spans 0.0 0.0
+    } else {
+      lappend spans {*}[span $members]
+    }
+  }
+  return $spans
+}
+
+set all_bank_registers {}
+set all_top_registers  {}
 set out [open $::env(OUT) w]
 puts $out "# Clock arrivals in ps at corner $corner, the mean of early and late, at each bank's"
 puts $out "# port registers and at the top's registers on the same paths, with the bank's"
-puts $out "# clock driver given each cell; the current cell is marked with *."
-puts $out "# bank driver cell bank_early bank_late top_early top_late driver_slew"
+puts $out "# clock driver given each cell; the current cell is marked with *. The top's"
+puts $out "# registers are given by register branch ([join [dict keys $branches] {, }]), 0 where a"
+puts $out "# branch has none of them."
+puts $out "# bank driver cell bank_early bank_late top_early top_late \[branch_early branch_late ...\] driver_slew"
 foreach bank $banks {
   set pins_in  {}
   set pins_out {}
@@ -150,10 +199,34 @@ foreach bank $banks {
     lassign [span $top_registers] top_early top_late
     set slew [get_property $output slew_max]
     set mark [expr {[string match */$candidate $original] ? "*" : ""}]
-    puts $out [format "%-8s %-28s %-26s %8.1f %8.1f %8.1f %8.1f %6.1f" $bank \
-      [get_full_name $driver] $candidate$mark $bank_early $bank_late $top_early $top_late $slew]
+    puts $out [format "%-8s %-28s %-26s %8.1f %8.1f %8.1f %8.1f %s %6.1f" $bank \
+      [get_full_name $driver] $candidate$mark $bank_early $bank_late $top_early $top_late \
+      [join [lmap time [branch_spans $top_registers] {format %8.1f $time}] " "] $slew]
     flush $out
   }
   replace_cell $driver [lindex [get_lib_cells $original] 0]
+  lappend all_bank_registers {*}$bank_registers
+  lappend all_top_registers {*}$top_registers
+}
+
+# Each register branch's first cell given each cell, with the mean arrival at
+# its boundary registers and at every bank's port registers
+puts $out "# branch name cell branch_mean bank_mean slew"
+set bank_mean [expr {[tcl::mathop::+ {*}[lmap pin $all_bank_registers {arrival $pin}]] / [llength $all_bank_registers]}]
+dict for {branch cell} $branches {
+  set members [lsort -unique [lmap pin $all_top_registers {expr {[dict exists $member_of [get_full_name $pin]] && [dict get $member_of [get_full_name $pin]] eq $branch ? $pin : [continue]}}]]
+  if {[llength $members] == 0} {
+    error "clock_trim_measure: the $branch branch clocks no boundary register"
+  }
+  set original [get_full_name [get_lib_cells -of_objects $cell]]
+  set output   [get_pins -of_objects $cell -filter "direction == output"]
+  foreach candidate $candidates {
+    replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $members {arrival $pin}]] / [llength $members]}]
+    set mark [expr {[string match */$candidate $original] ? "*" : ""}]
+    puts $out [format "branch %-6s %-26s %8.1f %8.1f %6.1f" $branch $candidate$mark $mean $bank_mean [get_property $output slew_max]]
+    flush $out
+  }
+  replace_cell $cell [lindex [get_lib_cells $original] 0]
 }
 close $out

@@ -4,8 +4,9 @@
 #
 # Writes what the flat measurement of the bank clock trim reads: the routed
 # top's netlist and extracted wires, and for each bank the buffer that drives
-# its clock pin. A driver must drive that pin alone, so that a change of its
-# cell moves no other register's clock.
+# its clock pin, and the first cell of each register branch of the trunk. A
+# driver must drive that pin alone, so that a change of its cell moves no
+# other register's clock.
 
 source flow/common.tcl
 
@@ -33,5 +34,25 @@ foreach bank [lsort -dictionary $banks] {
     error "clock_trim_prep: [[$driver getInst] getName] drives $loads pins, not $bank's clock pin alone"
   }
   puts $out "$bank [[$driver getInst] getName]"
+}
+
+# The first cell of each register branch of the trunk, which the trim may
+# resize to centre that branch's registers on the banks'
+if {[info exists register_branches]} {
+  foreach branch $register_branches {
+    set inst "NULL"
+    foreach name [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match ${branch}_branch_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+      set candidate [$block findInst $name]
+      set input [[$candidate findITerm A] getNet]
+      if {[string match ${branch}_branch_* [[[$input getFirstOutput] getInst] getName]]} {
+        continue
+      }
+      set inst $candidate
+    }
+    if {$inst eq "NULL"} {
+      error "clock_trim_prep: no first cell on the $branch branch"
+    }
+    puts $out "$branch [$inst getName]"
+  }
 }
 close $out

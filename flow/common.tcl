@@ -66,6 +66,16 @@ proc repair_hold {margin args} {
 # its edges as sharp as the bank clock trim asks. The clock wires that the
 # flow adds beside the tree builder's aim at four fifths of the limit.
 set clock_tree_slew 45
+
+# Skew bound of the tree builder, in ps
+if {![info exists clock_tree_skew]} {
+  set clock_tree_skew 20
+}
+
+# Layer whose resistance the clock wires are estimated with before routing
+if {![info exists clock_wire_layer]} {
+  set clock_wire_layer M5
+}
 set clock_slew_aim  72
 
 proc read_views {} {
@@ -84,7 +94,7 @@ proc read_physical_views {} {
 proc read_constraints {} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }
 

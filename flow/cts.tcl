@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 # clock propagated, so that port budgets follow the tree.
 source flow/$level/clock_tree.tcl
 
+# Scan chains in clock order, before hold repair pads their links
+source flow/restitch.tcl
+
 # Repair at both corners
 # Hold keeps 5 ps in hand, since a flat reading across both levels finds hold
 # inside a partition some 5 ps worse than the partition alone. The SRAM

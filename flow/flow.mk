@@ -37,7 +37,7 @@ $(eval $(call layout_stage,soria_bank,3_pdn,flow/soria_bank/pdn.tcl,$(BANK_DIR)/
 $(eval $(call layout_stage,soria_bank,4_scan,flow/scan.tcl,$(BANK_DIR)/3_pdn.odb,))
 $(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.odb flow/stitch.tcl,))
 
-$(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/corners.tcl tools/hooks/clock_tree.tcl,))
+$(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl,))
 $(eval $(call layout_stage,soria_bank,7_route,flow/route.tcl,$(BANK_DIR)/6_cts.odb flow/corners.tcl,))
 $(eval $(call layout_stage,soria_bank,8_finish,flow/finish.tcl,$(BANK_DIR)/7_route.odb flow/corners.tcl,))
 $(BANK_DIR)/6_final.def: $(BANK_DIR)/8_finish.odb ;
@@ -50,7 +50,7 @@ $(eval $(call layout_stage,soria_fh,5_place,flow/place.tcl,$(TOP_DIR)/4_scan.odb
 # The top's later stages also load the bank's fast view, found beside the slow one
 BANK_FAST_LIB := $(BANK_VIEWS)/soria_bank_fast.lib
 
-$(eval $(call layout_stage,soria_fh,6_cts,flow/cts.tcl,$(TOP_DIR)/5_place.odb flow/soria_fh/clock_tree.tcl flow/corners.tcl tools/hooks/clock_tree.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(eval $(call layout_stage,soria_fh,6_cts,flow/cts.tcl,$(TOP_DIR)/5_place.odb flow/soria_fh/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl tools/hooks/trunk_routing.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,7_route,flow/route.tcl,$(TOP_DIR)/6_cts.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 
 # Bank clock trim on the routed top: the routed netlist and wires, a flat

@@ -7,18 +7,50 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # Bank clock pins
-# The tree builder reaches a bank's clock pin early by the insertion delay in
-# the bank's view, which is the latency of its latest register (227 ps at SS
-# and 128 ps at FF, at a 30 ps edge). The bank's port registers are clocked
-# on average 13 ps (SS) and 11 ps (FF) before its latest one, so the pin is
-# clocked 12 ps later than the view alone would ask, which centres them on
-# the top's boundary registers.
+# The bank's view gives the insertion of its latest register. Its port
+# registers are clocked on average 12 ps earlier, which the branch delays of
+# the clock stage allow for.
 set block_clock_pins {u_bank*/core_clk}
 set block_clock_lag  12
 
+# Clock trunk
+# Repeaters 100 um apart keep each stage of the M6 and M7 runs within the
+# tree's 45 ps aim at SS (specification, Clock trunk). The bank pins' drivers
+# stand 6 um from the pins, inside the spine, and the clock trim resizes them.
+set trunk_master       BUFx16f_ASAP7_75t_SL
+set branch_master      BUFx24_ASAP7_75t_SL
+set bank_driver_master BUFx12f_ASAP7_75t_SL
+set bank_driver_offset 6.0
+set trunk_pitch        100.0
+set trunk_layers       M6-M7
+set delay_masters      {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R
+                        BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R
+                        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL HB1xp67_ASAP7_75t_R}
+
+# Branch offset
+# Routed and extracted, the banks' long M6 branches come out 20 ps (SS) and
+# 9 ps (FF) later against the top's short register trees than the tree
+# stage's estimate has them (specification, Clock trunk), so the register
+# branches aim that much later at SS.
+set branch_offset      20.0
+
+# Trees below the taps
+# The top's boundary registers must lie within 15 ps of the banks' port
+# registers, so the trees below the taps are held to 10 ps of skew. They are
+# built of SLVT buffers like the trunk, which keeps the top's insertion
+# within its 450 ps at SS.
+set clock_tree_skew    10
+set clock_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# The trunk routes on M6 and M7, so clock wires are estimated with M6's
+# resistance before routing.
+set clock_wire_layer   M6
+
 # Bank clock trim
-# After routing, the flat measurement sizes each bank's clock driver for the
-# least boundary skew (clock_trim.tcl), and the finish starts from that ECO.
+# After routing, the flat measurement sizes the first cell of each register
+# branch and each bank's clock driver for the least boundary skew
+# (clock_trim.tcl), and the finish starts from that ECO.
+set register_branches {west east}
 set finish_from 7_trim
 
 # Slack given back for power on global routes
