@@ -59,7 +59,7 @@ scan-sim-top: $(SCAN_DIR)/soria_fh/5_place.v $(SCAN_DIR)/soria_bank/5_place.v $(
 # the x1 cell, renamed.
 .PHONY: scan-sim-bank-final scan-sim-top-final
 
-SCAN_GATES := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+SCAN_GATES := $(filter-out ICGx1_ASAP7_75t_R,$(foreach size,1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC,$(foreach vt,R L SL,ICGx$(size)_ASAP7_75t_$(vt))))
 SCAN_FINAL_MODELS := $(SCAN_MODELS) $(SCAN_GATES:%=$(SCAN_DIR)/gates/%.sv)
 
 $(SCAN_DIR)/gates/%.sv: model/ICGx1_ASAP7_75t_R.sv
