@@ -255,7 +255,7 @@ Top clock trunk
 ---------------
 
 ``core_clk`` enters on the west edge on the spine's axis. A driver beside the
-pin and repeaters every 100 um carry it along the axis on M6 to a root buffer
+pin and a repeater every 100 um carry it along the axis on M6 to a root buffer
 at the middle of the bank columns (x = 290 um, the channel between columns 1
 and 2). From the root an H-tree reaches the four column taps: a buffer midway
 between columns 0 and 1 and one between columns 2 and 3, each 124.4 um from the
@@ -263,25 +263,26 @@ root, and from each of those the two column taps 62.2 um away, so that every
 column tap is reached along equal wire through equal cells. Each column tap
 drives its column's two bank clock pins, 47.5 um north and south, each through a
 driver of its own beside the pin. The top's registers take their clock from the
-root too, by a repeated branch back west to the centre of the west and spine
-registers, and one east to the egress registers in the east strip, and the tree
-builder builds below each branch's tap with the clock gates as its sinks. Every
-register of the die therefore shares the pin-to-root trunk, 290 um long. Trunk,
-branches and taps are SLVT buffers (BUFx16f for the repeaters, BUFx24 for the
-root, the H-tree and the taps, BUFx12f for the bank drivers), held to M6 and M7
-by the router.
+root too. A repeated branch runs back west to the centre of the west and spine
+registers, and one runs east to the east strip, where a buffer turns it north
+and south to a tap for the egress registers of each half of the strip. The tree
+builder builds below those taps, with the clock gates as its sinks. Every
+register of the die therefore shares the pin-to-root trunk, 290 um long. The
+trunk, the H-tree, the branches and the taps are SLVT buffers (BUFx24, and
+BUFx12f for the bank drivers), held to M6 and M7 by the router and kept as
+built through repair.
 
 The repeater pitch comes from the wire's resistance and the driver at SS. M6
-has 11.9 ohm and 0.176 fF per um. A BUFx16f (SLVT) at SS switches in 21 ps into
-about 22 fF at a 20 ps input edge, with an output edge of 23 ps and a drive
-resistance of about 0.33 kohm (the slope of its transition table). A 100 um
-stage carries 1.19 kohm and 17.6 fF of wire into a 4 fF input. Its wire delay
-is 0.69 x 1.19 kohm x (8.8 + 4) fF = 10.5 ps, and its far-end edge is the root
-sum of the driver's 23 ps and the wire's 2.2 x 1.19 kohm x 12.8 fF = 33.5 ps,
-which is 41 ps, within the tree's 45 ps aim. At 120 um the edge would reach
-51 ps. A stage therefore costs about 31.5 ps per 100 um, 0.32 ps per um, and
-the 290 um to the root about 100 ps. The run record of the trunk compares
-these figures with the routed layout.
+has 11.9 ohm and 0.176 fF per um, so a 100 um stage carries 1.19 kohm and
+17.6 fF of wire into the next buffer's 2.3 fF. A BUFx24 (SLVT) at SS drives
+20 fF in 27 ps with an output edge of 21 ps at a 20 ps input edge. The wire
+adds 0.69 x 1.19 kohm x (8.8 + 2.3) fF = 9 ps of delay, and its far-end edge
+is the root sum of the driver's 21 ps and the wire's 2.2 x 1.19 kohm x 11.1 fF
+= 29 ps, which is 36 ps, within the tree's 45 ps aim. The same sum reaches
+45 ps at about 120 um, and 100 um leaves the rest for the router's detours. A
+stage therefore costs about 36 ps per 100 um, 0.36 ps per um, and the 290 um to
+the root about 105 ps. The run record of the trunk compares these figures with
+the routed layout.
 
 The branches are balanced at the clock stage. The bank's timing view gives the
 insertion of its latest register, and its port registers are clocked on average

@@ -81,6 +81,16 @@ if {[dict size $tables] != 8} {
   error "clock_trim: tables cover [dict size $tables] banks, not 8"
 }
 
+# The first cell of each register branch, as the preparation listed it
+set branch_cells {}
+set file [open $reports/clock_trim_drivers.txt]
+foreach line [split [read $file] \n] {
+  if {[llength $line] == 2 && ![string match u_bank* [lindex $line 0]]} {
+    dict set branch_cells [lindex $line 0] [lindex $line 1]
+  }
+}
+close $file
+
 set report [open $reports/clock_trim.rpt w]
 set changes {}
 
@@ -116,7 +126,7 @@ dict for {branch cells} $branches {
     {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $was $corner] 0] - [lindex [dict get $cells $was $corner] 1]}}] \
     $best {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $best $corner] 0] - [lindex [dict get $cells $best $corner] 1]}}]]
   if {$best ne $was} {
-    dict set changes [dict get $drivers $branch] $best
+    dict set changes [dict get $branch_cells $branch] $best
   }
 }
 if {[dict size $branches] > 0} {
@@ -185,7 +195,11 @@ dict for {name cell} $changes {
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "clock_trim: no instance $name or no cell $cell"
   }
+  # The trunk's cells are kept as built through repair, not through the trim.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $master
+  $inst setDoNotTouch $kept
   lappend moved $inst
   foreach term [$inst getITerms] {
     set net [$term getNet]

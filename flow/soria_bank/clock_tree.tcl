@@ -117,7 +117,7 @@ foreach size {2 3 4 5 6f 8 12f 16f} {
   lappend stand_in_sizes BUFx${size}_ASAP7_75t_$clock_vt
 }
 set leaf_sizes {}
-foreach size {3 4 5 6f 8 10 12f} {
+foreach size {3 4 5 6f 8 10 12f 16f} {
   lappend leaf_sizes BUFx${size}_ASAP7_75t_$clock_vt
 }
 
@@ -215,9 +215,17 @@ foreach group $tap_groups {
 detailed_placement
 
 # Timing of the tree
+# The tree is timed on its global routes. The placement's estimate misjudges
+# the leaf and gate wires by up to 9 ps against the routed tree, unevenly, so
+# leaves balanced on it come out up to 7 ps apart once routed.
+proc estimate_from_routes {} {
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+estimate_from_routes
 
 proc register_arrivals {cell} {
   set arrivals {}
@@ -314,14 +322,39 @@ foreach round {1 2} {
     size_for $pad $pad_sizes
     lappend pads $pad
   }
+  estimate_from_routes
   foreach driver $drivers {
     foreach leaf [loads_of [[output_of $driver] getNet]] {
       size_for [$leaf getInst] $leaf_sizes
     }
   }
 }
-detailed_placement
-estimate_parasitics -placement
+
+# Leaves against their own registers
+# The target moves to the queue entries' mean as the gates now stand. Each
+# leaf is then sized for its own registers, in a second flavour too, as an LVT
+# leaf is a few picoseconds later than its SLVT twin, a finer step than any
+# size or pad. Rounds repeat because every leaf loads its gate's net.
+set leaves {}
+foreach driver $drivers {
+  foreach sink [loads_of [[output_of $driver] getNet]] {
+    lappend leaves [$sink getInst]
+  }
+}
+set fine_leaf_sizes [concat $leaf_sizes [lmap size $leaf_sizes {regsub {_SL$} $size _L}]]
+set queue_arrivals {}
+foreach gate $gates {
+  if {[string match *u_queue* [$gate getName]]} {
+    lappend queue_arrivals {*}[register_arrivals $gate]
+  }
+}
+set target [mean $queue_arrivals]
+foreach round {1 2 3} {
+  foreach leaf $leaves {
+    size_for $leaf $fine_leaf_sizes
+  }
+}
+estimate_from_routes
 
 # SRAM clocks on the leaf level
 # Each SRAM clock pin gets a branch of its own from the root, as deep as the
@@ -374,7 +407,7 @@ foreach pin $sram_clocks {
   set best ""
   foreach share {0.3 0.5} {
     place_at $drop $pin_x [expr {$tap_y + $share * ($pin_y - $tap_y)}]
-    estimate_parasitics -placement
+    estimate_from_routes
     foreach tap_size $sram_tap_sizes {
       $tap swapMaster [$db findMaster $tap_size]
       foreach drop_size $drop_sizes {
@@ -403,7 +436,7 @@ foreach pin $sram_clocks {
   $tap swapMaster [$db findMaster $best_tap]
   $drop swapMaster [$db findMaster $best_drop]
   $leaf swapMaster [$db findMaster $best_leaf]
-  estimate_parasitics -placement
+  estimate_from_routes
   lappend taps $tap
   puts $report [format "%-36s %-20s %-20s %-20s %8.1f %8.1f %7.1f %6.1f" [$sram getName] $best_tap $best_drop $best_leaf $best_arrival $aim $best_added $best_slew]
 }

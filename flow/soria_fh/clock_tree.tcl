@@ -55,9 +55,11 @@ set trunk_cells {}
 
 # Each gate gets the smallest cell that drives its registers directly
 # within the tree's slew aim, about four clock pins per unit of drive, so
-# that no buffer level stands below a gate.
-set gate_sizes {4 ICGx1_ASAP7_75t_R 8 ICGx2_ASAP7_75t_R 12 ICGx3_ASAP7_75t_R 16 ICGx4_ASAP7_75t_R 24 ICGx5_ASAP7_75t_R}
-set largest_gate ICGx8DC_ASAP7_75t_R
+# that no buffer level stands below a gate. Gates are SLVT like the rest of
+# the clock network, whose delay then scales alike from SS to FF on every
+# branch.
+set gate_sizes {4 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL}
+set largest_gate ICGx8DC_ASAP7_75t_SL
 set gate_counts {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -193,13 +195,16 @@ foreach {half first second} [list west 0 1 east 2 3] {
 # =============================================================================
 
 # The west branch runs back along the spine to the centre of the west and
-# spine registers, the east branch to the east strip's egress registers. The
-# tree builder builds below each branch's tap.
+# spine registers, the east branch to a tap at the middle of the east strip,
+# from which the tree builder's tree turns north and south to the egress
+# registers. The tree builder builds below each branch's tap.
 set west_tap [trunk_run west_branch $root_net [expr {$root_x - 1.5}] $axis_y $west_x $axis_y $trunk_master]
-set east_tap [trunk_run east_branch $root_net [expr {$root_x + 1.5}] $axis_y $east_x $axis_y $trunk_master]
 foreach iterm $west_sinks {
   $iterm connect $west_tap
 }
+set east_run [trunk_run east_branch $root_net [expr {$root_x + 1.5}] $axis_y $east_x $axis_y $trunk_master]
+set east_tap [trunk_net east_tap]
+trunk_cell east_tap_buffer $branch_master $east_x $axis_y $east_run $east_tap
 foreach iterm $east_sinks {
   $iterm connect $east_tap
 }
@@ -379,5 +384,10 @@ puts $report [format "%-8s %9d %8.1f %8.1f %8.1f %7d %8.1f" banks 8 [expr {$bank
   [expr {$bank_now / [llength $bank_pins] + $branch_offset}]]
 close $report
 source tools/hooks/trunk_routing.tcl
+
+# Trunk kept as built
+# Repair leaves the trunk's cells and wires as the script placed them.
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
 detailed_placement
 estimate_parasitics -placement

@@ -15,9 +15,10 @@ set block_clock_lag  12
 
 # Clock trunk
 # Repeaters 100 um apart keep each stage of the M6 and M7 runs within the
-# tree's 45 ps aim at SS (specification, Clock trunk). The bank pins' drivers
-# stand 6 um from the pins, inside the spine, and the clock trim resizes them.
-set trunk_master       BUFx16f_ASAP7_75t_SL
+# tree's 45 ps aim at SS (specification, Top clock trunk). The bank pins'
+# drivers stand 6 um from the pins, inside the spine, and the clock trim
+# resizes them.
+set trunk_master       BUFx24_ASAP7_75t_SL
 set branch_master      BUFx24_ASAP7_75t_SL
 set bank_driver_master BUFx12f_ASAP7_75t_SL
 set bank_driver_offset 6.0
@@ -38,9 +39,10 @@ set branch_offset      20.0
 # The top's boundary registers must lie within 15 ps of the banks' port
 # registers, so the trees below the taps are held to 10 ps of skew. They are
 # built of SLVT buffers like the trunk, which keeps the top's insertion
-# within its 450 ps at SS.
+# within its 450 ps at SS. Only the three largest sizes are offered, since
+# a weak buffer in the middle of a tree costs more than its load saves.
 set clock_tree_skew    10
-set clock_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # The trunk routes on M6 and M7, so clock wires are estimated with M6's
 # resistance before routing.
