@@ -2,13 +2,12 @@
 # clock_trim.tcl : bank clock drivers sized for boundary skew, on the routed top
 # =============================================================================
 #
-# The first cell of each register branch of the trunk is sized first, so
-# that the mean of its boundary registers meets that of the banks' port
-# registers at both corners, as far as one cell can move it. The bank
-# drivers are then sized as below, against the branches so moved.
+# The first cells of the trunk's register branches are sized first, for the
+# least worst boundary skew over every bank at the worse of SS and FF. The
+# bank drivers are then sized as below, against the branches so moved.
 #
 # The specification's clock budget holds each bank's port registers and the
-# top's registers on the same paths within 30 ps of each other at SS and FF.
+# top's registers on the same paths within 15 ps of each other at SS and FF.
 # The tree builder reaches each bank's clock pin through a buffer of its own,
 # and on the routed layout of run R5 those pins came 11 ps apart at SS, while
 # the bank's internal latency also follows the slew at its pin (23 to 37 ps
@@ -94,48 +93,12 @@ close $file
 set report [open $reports/clock_trim.rpt w]
 set changes {}
 
-# Register branches first
-# Each branch's first cell takes the cell that brings the mean arrival of its
-# boundary registers nearest the banks' port registers, at the worse corner.
-set shifts {}
-if {[dict size $branches] > 0} {
-  puts $report "Register branches: mean arrival at their boundary registers less that at the banks' port registers, in ps"
-  puts $report ""
-  puts $report [format "%-8s %-22s %6s %6s   %-22s %6s %6s" branch was SS FF now SS FF]
-}
-dict for {branch cells} $branches {
-  set was  [dict get $current $branch]
-  set best ""
-  dict for {cell corners} $cells {
-    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
-      error "clock_trim: $cell on the $branch branch lacks a corner"
-    }
-    if {[lindex [dict get $corners SS] 2] > $slew_limit} {
-      continue
-    }
-    set miss [tcl::mathfunc::max {*}[lmap corner {SS FF} {expr {abs([lindex [dict get $corners $corner] 0] - [lindex [dict get $corners $corner] 1])}}]]
-    if {$best eq "" || $miss < $best_miss - 0.5 || ($cell eq $was && $miss < $best_miss + 0.5)} {
-      set best $cell
-      set best_miss $miss
-    }
-  }
-  foreach corner {SS FF} {
-    dict set shifts $corner $branch [expr {[lindex [dict get $cells $best $corner] 0] - [lindex [dict get $cells $was $corner] 0]}]
-  }
-  puts $report [format "%-8s %-22s %6.1f %6.1f   %-22s %6.1f %6.1f" $branch $was \
-    {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $was $corner] 0] - [lindex [dict get $cells $was $corner] 1]}}] \
-    $best {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $best $corner] 0] - [lindex [dict get $cells $best $corner] 1]}}]]
-  if {$best ne $was} {
-    dict set changes [dict get $branch_cells $branch] $best
-  }
-}
-if {[dict size $branches] > 0} {
-  puts $report ""
-}
-
 # Boundary skew of one bank's entry at one corner, the branches shifted as
-# chosen: the worse of the two gaps between the bank's and the top's spans
-proc boundary_skew {entry corner} {
+# given: the worse of the two gaps between the bank's and the top's spans
+proc boundary_skew {entry corner {shifts ""}} {
+  if {$shifts eq ""} {
+    set shifts $::shifts
+  }
   lassign $entry bank_early bank_late spans
   set early {}
   set late  {}
@@ -143,7 +106,7 @@ proc boundary_skew {entry corner} {
   foreach {first last} $spans {
     set shift 0.0
     if {[dict size $::branches] > 0} {
-      set shift [dict get $::shifts $corner [lindex [dict keys $::branches] $index]]
+      set shift [dict get $shifts $corner [lindex [dict keys $::branches] $index]]
     }
     if {$first != 0.0 || $last != 0.0} {
       lappend early [expr {$first + $shift}]
@@ -152,6 +115,80 @@ proc boundary_skew {entry corner} {
     incr index
   }
   return [expr {max($bank_late - [tcl::mathfunc::min {*}$early], [tcl::mathfunc::max {*}$late] - $bank_early)}]
+}
+
+# Register branches first
+# The first cells of the branches take the cells that give the least of the
+# worst boundary skew over every bank at the worse corner, the banks' drivers
+# as they stand. The cells that stand stay unless others gain more than
+# 0.5 ps.
+set shifts {}
+foreach corner {SS FF} {
+  dict for {branch cells} $branches {
+    dict set shifts $corner $branch 0.0
+  }
+}
+proc branch_shifts {choice} {
+  set shifts {}
+  foreach corner {SS FF} {
+    foreach branch [dict keys $::branches] cell $choice {
+      set cells [dict get $::branches $branch]
+      dict set shifts $corner $branch [expr {[lindex [dict get $cells $cell $corner] 0] - [lindex [dict get $cells [dict get $::current $branch] $corner] 0]}]
+    }
+  }
+  return $shifts
+}
+proc worst_skew {shifts} {
+  set worst 0.0
+  dict for {bank cells} $::tables {
+    set entry [dict get $cells [dict get $::current $bank]]
+    foreach corner {SS FF} {
+      set worst [expr {max($worst, [boundary_skew [dict get $entry $corner] $corner $shifts])}]
+    }
+  }
+  return $worst
+}
+set choices [list {}]
+dict for {branch cells} $branches {
+  set usable {}
+  dict for {cell corners} $cells {
+    if {![dict exists $corners SS] || ![dict exists $corners FF]} {
+      error "clock_trim: $cell on the $branch branch lacks a corner"
+    }
+    if {[lindex [dict get $corners SS] 2] <= $slew_limit} {
+      lappend usable $cell
+    }
+  }
+  set choices [concat {*}[lmap choice $choices {lmap cell $usable {concat $choice [list $cell]}}]]
+}
+if {[dict size $branches] > 0} {
+  set standing [lmap branch [dict keys $branches] {dict get $current $branch}]
+  set best $standing
+  set best_skew [worst_skew [branch_shifts $standing]]
+  set standing_skew $best_skew
+  foreach choice $choices {
+    set skew [worst_skew [branch_shifts $choice]]
+    if {$skew < $best_skew - ($best eq $standing ? 0.5 : 0.0)} {
+      set best $choice
+      set best_skew $skew
+    }
+  }
+  set shifts [branch_shifts $best]
+  puts $report "Register branches: mean arrival at their boundary registers less that at the banks' port registers, in ps"
+  puts $report ""
+  puts $report [format "%-8s %-22s %6s %6s   %-22s %6s %6s" branch was SS FF now SS FF]
+  foreach branch [dict keys $branches] cell $best {
+    set cells [dict get $branches $branch]
+    set was [dict get $current $branch]
+    puts $report [format "%-8s %-22s %6.1f %6.1f   %-22s %6.1f %6.1f" $branch $was \
+      {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $was $corner] 0] - [lindex [dict get $cells $was $corner] 1]}}] \
+      $cell {*}[lmap corner {SS FF} {expr {[lindex [dict get $cells $cell $corner] 0] - [lindex [dict get $cells $cell $corner] 1]}}]]
+    if {$cell ne $was} {
+      dict set changes [dict get $branch_cells $branch] $cell
+    }
+  }
+  puts $report [format "worst boundary skew with the banks' drivers as they stand: %.1f ps, was %.1f ps" $best_skew $standing_skew]
+  puts $report ""
 }
 
 # Bank drivers: the least of the worse corner's skew; the current cell stays

@@ -61,10 +61,9 @@ proc repair_hold {margin args} {
   unset_dont_use $delay_cells
 }
 
-# Clock slew targets at SS
-# The tree is built to half the SDC's clock-path limit of 90 ps, which keeps
-# its edges as sharp as the bank clock trim asks. The clock wires that the
-# flow adds beside the tree builder's aim at four fifths of the limit.
+# Clock slew target at SS
+# Every stage of the trees is built to half the SDC's clock-path limit of
+# 90 ps, which keeps their edges as sharp as the bank clock trim asks.
 set clock_tree_slew 45
 
 # Skew bound of the tree builder, in ps
@@ -76,7 +75,6 @@ if {![info exists clock_tree_skew]} {
 if {![info exists clock_wire_layer]} {
   set clock_wire_layer M5
 }
-set clock_slew_aim  72
 
 proc read_views {} {
   foreach library $::libraries {

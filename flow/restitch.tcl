@@ -93,8 +93,9 @@ foreach chain $chains {
   }
 
   # Stitch again: SI from the previous flop's QN, the first from the net that
-  # fed the first flop before, and the path to scan_out (the port or its
-  # output buffer) from the last. Cells that drove an SI alone go.
+  # fed the first flop before, and the path to scan_out (the port, or the
+  # buffers that serve it alone) from the last. Cells that drove an SI alone
+  # go.
   set first_net [[[lindex $flops 0] findITerm SI] getNet]
   set sink [$block findBTerm $scan_out]
   set net  [$sink getNet]
@@ -102,6 +103,12 @@ foreach chain $chains {
     set inst [[$net getFirstOutput] getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       error "restitch: $scan_out is driven through [$inst getName], not a buffer"
+    }
+    # A buffer that also drives other loads serves the logic too: the path
+    # to the port leaves its net here.
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] > 2} {
+      break
     }
     set sink [$inst findITerm A]
     set net  [$sink getNet]

@@ -42,7 +42,7 @@ proc centre_of {iterms} {
 proc clock_cell {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   place_at $inst $x $y
   [$inst findITerm Y] connect $net
