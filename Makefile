@@ -264,9 +264,9 @@ handoff-timing-%: scripts/handoff_timing.tcl
 # Both levels from the RTL to GDS and views, the sign-off command on the
 # bank and then on the top (which needs the bank's passing run), and the
 # project's own checks on the final layouts: flat timing with the boundary
-# skew, targets, clock slew and insertion, hold-repair cells, equivalence,
-# floorplan, scan shift on the final netlists and the four-state run. Every
-# step runs, and the summary counts the failures.
+# skew, targets, clock slew, insertion and power, hold-repair cells,
+# equivalence, floorplan, scan shift on the final netlists and the
+# four-state run. Every step runs, and the summary counts the failures.
 # SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
 
@@ -283,6 +283,7 @@ signoff: layout
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
 	  insertion      "$(MAKE) check-clock-insertion" \
+	  clock-power    "$(MAKE) check-clock-power" \
 	  hold-cells     "$(MAKE) hold-breakdown check-hold-cells" \
 	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \

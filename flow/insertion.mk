@@ -1,5 +1,5 @@
 # =============================================================================
-# insertion.mk : clock insertion and LEF pin checks of the views
+# insertion.mk : clock insertion, clock power and LEF pin checks
 # =============================================================================
 
 .PHONY: check-clock-insertion compare-lef-pins
@@ -38,3 +38,21 @@ compare-lef-pins: scripts/compare_lef_pins.py
 	  echo "$(TOP): $(LEF_PINS_TOP) against $(RELEASE_TOP_LEF)"; \
 	  python3 scripts/compare_lef_pins.py $(LEF_PINS_TOP) $(RELEASE_TOP_LEF) || status=1; \
 	  exit $$status
+
+# Clock network power of both levels
+# The clock buffers, inverters, delay cells and gates of both clocks, found
+# as the drivers of the final DEF's clock nets, summed from the per-instance
+# table of the sign-off command's power run (workload activity, TT). The top
+# is held to its limit, the bank only reported.
+.PHONY: check-clock-power
+
+CLOCK_POWER_TOP_LIMIT ?= 6.0
+CLOCK_POWER_BANK_DEF  ?= $(BUILD)/$(BANK)/6_final.def
+CLOCK_POWER_TOP_DEF   ?= $(SHIPPED_TOP_DIR)/6_final.def
+CLOCK_POWER_BANK_RUN  ?= $(BUILD)/signoff/$(BANK)
+CLOCK_POWER_TOP_RUN   ?= $(BUILD)/signoff/$(TOP)
+
+check-clock-power: scripts/clock_power.py
+	@python3 scripts/clock_power.py --def $(CLOCK_POWER_BANK_DEF) --instances $(CLOCK_POWER_BANK_RUN)/power/instances.tsv --level $(BANK)
+	@python3 scripts/clock_power.py --def $(CLOCK_POWER_TOP_DEF) --instances $(CLOCK_POWER_TOP_RUN)/power/instances.tsv \
+	  --level $(TOP) --limit $(CLOCK_POWER_TOP_LIMIT)
