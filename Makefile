@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/insertion.mk
 -include flow/hold_cells.mk
+-include flow/trunk_picture.mk
 
 # The top as shipped, for the checks below
 SHIPPED_TOP_DIR ?= $(TOP_DIR)

@@ -220,7 +220,12 @@ dict for {branch cell} $branches {
   }
   set original [get_full_name [get_lib_cells -of_objects $cell]]
   set output   [get_pins -of_objects $cell -filter "direction == output"]
-  foreach candidate $candidates {
+  # The cell that stands is always measured, a delay cell included.
+  set tried $candidates
+  if {[lsearch $tried [file tail $original]] < 0} {
+    lappend tried [file tail $original]
+  }
+  foreach candidate $tried {
     replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $members {arrival $pin}]] / [llength $members]}]
     set mark [expr {[string match */$candidate $original] ? "*" : ""}]

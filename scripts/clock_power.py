@@ -40,6 +40,23 @@ def clock_cells(def_path):
     return cells
 
 
+def gates(def_path):
+    """Clock gates, whose output nets the flow may leave marked as signals."""
+    found = {}
+    with open(def_path) as file:
+        in_components = False
+        for line in file:
+            if line.startswith("COMPONENTS "):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+(ICG\S+)", line)
+                if match:
+                    found[match.group(1).replace("\\", "")] = "GCLK"
+    return found
+
+
 def instance_power(tsv_path):
     power = {}
     with open(tsv_path) as file:
@@ -77,6 +94,7 @@ def main():
     args = parser.parse_args()
 
     cells = clock_cells(args.def_path)
+    cells.update(gates(args.def_path))
     power = instance_power(args.instances)
     if not cells:
         sys.exit(f"clock_power: no clock net driver in {args.def_path}")
