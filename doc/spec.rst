@@ -735,50 +735,40 @@ fanout                   32       32 loads of about 1 fF each (0.45 to 0.6 fF of
                                   limit
 =======================  =======  ====================================================
 
-Repair in the layout flow holds the data and fanout rules. The tree builder
-aims at 45 ps at SS, the slew to which the bank clock trim holds each bank's
-clock driver. Aimed at the full 90 ps, it shared one buffer between two bank
-clock pins and spread the banks' arrivals over 26 ps, where 45 ps gives each
-pin a driver of its own, 11 ps apart. The flow's own clock wires (the SRAM
-clock taps of the bank) aim at four fifths of the limit, 72 ps, with routing
-still to come. ``make check-clock-slew`` reads the slew at every
-pin of each level's clock network on the final netlist and wires, at SS and FF
-in both modes, and fails where one is over the SDC's limit.
+Repair in the layout flow holds the data and fanout rules. Every stage of both
+clock trees aims at 45 ps at SS, half the SDC's clock-path limit, the slew to
+which the clock trim also holds each bank's clock driver, and routing still
+adds to it. ``make check-clock-slew`` reads the slew at every pin of each
+level's clock network on the final netlist and wires, at SS and FF in both
+modes, and fails where one is over the SDC's limit.
 
 Clock budget
 ------------
 
 Port budgets count from the mean clock arrival at the port registers, which is
-the reference that sign-off's timing check uses. The top's input, output and
-ready registers at its ports are balanced to within 30 ps of that mean, at SS
-and at FF, and the tree builder bounds each level's skew to 20 ps. The chip's
-clock tree reaches the ``core_clk`` pin early by the top's insertion delay, as
-the top's timing view gives it at each corner. In the same way the top's trunk
-reaches each bank's clock pin early, by the bank's insertion delay less 12 ps.
-The insertion delay in the bank's view is that of its latest register, 238 ps
-at SS and 131 ps at FF at a 20 ps edge, while its port registers are clocked
-on average 13 ps (SS) and 11 ps (FF) earlier. The bank's port registers and
-the top's boundary registers must be clocked within 30 ps of each other at SS
-and at FF, and the 12 ps centres the first on the second before routing. The
-bank's tree holds its 3,003 port registers within 12 ps of each other at SS
-and 10 ps at FF, once the SRAM clock taps leave the tree's nets unloaded.
+the reference that sign-off's timing check uses. The chip's clock tree reaches
+the ``core_clk`` pin early by the top's insertion delay, as the top's timing
+view gives it at each corner. Inside the block every register shares the
+trunk from the pin to the root, and the top's register branches are balanced
+to the banks' port registers (Clocks, Top clock trunk). The bank's port
+registers and the top's boundary registers must be clocked within 15 ps of each
+other at SS and at FF in every placement, which ``make flat-timing`` holds,
+and the hold budgets below are derived from that figure. The chip's advance of
+``core_clk`` changes with release 1.2, and the integration notes give the new
+figures per corner.
 
 Routing moves the banks' clock pins apart, and the bank's internal latency
 follows the slew at its clock pin, so a clock trim follows routing. Both
-levels are read flat with their extracted wires, the buffer that drives each
-bank's clock pin is given every buffer size and threshold flavour in turn at
-SS and at FF, and it keeps the cell with the least boundary skew at the worse
-corner. Only the resized buffers move, and only their nets are routed again.
-On the layout of commit 5c0a5ee this took the worst boundary skew from
-35.6 ps to 27.3 ps at SS and 19.9 ps at FF (``make flat-timing``). On the
-layout built from commit 55fc010 the builder's own cells gave 14.7 to 22.1 ps
-and the trim kept them all, and the flat timing reads 18.6 ps at SS and
-22.0 ps at FF (run F5). The
-length of the trunk along the spine therefore costs no budget. An
-egress register at the east end has 800 - 320 - 24 = 456 ps for its
-clock-to-output time, the output buffer and the short wire to its pin,
-wherever the clock pin lies. The same convention holds for ``fab_clk`` at the
-AHB ports.
+levels are read flat with their extracted wires. The first cell of each
+register branch of the trunk is given every buffer size and threshold flavour
+in turn, and keeps the cell that brings the mean of its boundary registers
+nearest the banks' port registers at the worse of SS and FF. The buffer that
+drives each bank's clock pin is then given every cell in turn, and keeps the
+one with the least boundary skew at the worse corner. Only the resized cells
+move, and only their nets are routed again. An egress register at the east
+end has 800 - 320 - 24 = 456 ps for its clock-to-output time, the output buffer
+and the short wire to its pin, wherever the clock pin lies. The same
+convention holds for ``fab_clk`` at the AHB ports.
 
 Boundary budgets
 ----------------
@@ -794,16 +784,19 @@ clock-to-output or setup time, the 480 ps outside share of a request leaves at
 least 130 ps of margin, and the 520 ps outside share of an event at least
 170 ps.
 
-Hold budgets come from the closest placement and the 30 ps clock agreement. A
-top register beside a bank's pin edge can be clocked 30 ps before the bank's
-mean arrival, and the kit's fastest flop changes its output 19.7 ps after its
-clock at FF with the early derate. A bank input can therefore change 30 - 19.7
-= 10.3 ps before the bank's edge, taken as a minimum input delay of -11 ps. A
-top register that captures a bank output can be clocked 30 ps after that edge
-and needs up to 8 ps of hold, so a bank output must hold for 38 ps (minimum
-output delay -38 ps). The top's own ports have minimum delays of 0. The hold
-cells that the closest placement needs are added by the layout flow and are
-part of the routed counts under Size.
+Hold budgets come from the closest placement and the 15 ps clock agreement. A
+top register beside a bank's pin edge can be clocked 15 ps before the bank's
+port registers, and the kit's fastest flop changes its output 19.7 ps after
+its clock at FF with the early derate. A bank input therefore holds for
+19.7 - 15 = 4.7 ps after the bank's edge, taken as a minimum input delay of
++4 ps. A top register that captures a bank output can be clocked 15 ps after
+that edge and needs up to 8 ps of hold, so a bank output must hold for 23 ps
+(minimum output delay -23 ps). Release 1.1 allowed 30 ps and so had -11 ps and
+-38 ps. The OCV that flat timing charges on the top's clock paths below the
+root is left to the top's own hold repair, which pads a request or table-write
+bit once ahead of its fan-out to the eight banks. The top's own ports have
+minimum delays of 0. The hold cells that the closest placement needs are added
+by the layout flow and are part of the routed counts under Size.
 
 The table gives each budget in ps. The bank's inputs are ``reqN_*``, ``tw_*``,
 ``core_rst_n`` and ``scan_in``, with 60% of the period outside. Its outputs are

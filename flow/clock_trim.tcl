@@ -119,9 +119,9 @@ proc boundary_skew {entry corner {shifts ""}} {
 
 # Register branches first
 # The first cells of the branches take the cells that give the least of the
-# worst boundary skew over every bank at the worse corner, the banks' drivers
-# as they stand. The cells that stand stay unless others gain more than
-# 0.5 ps.
+# worst boundary skew over every bank at the worse corner, each bank with the
+# driver that suits it best. The cells that stand stay unless others gain
+# more than 0.5 ps.
 set shifts {}
 foreach corner {SS FF} {
   dict for {branch cells} $branches {
@@ -141,10 +141,17 @@ proc branch_shifts {choice} {
 proc worst_skew {shifts} {
   set worst 0.0
   dict for {bank cells} $::tables {
-    set entry [dict get $cells [dict get $::current $bank]]
-    foreach corner {SS FF} {
-      set worst [expr {max($worst, [boundary_skew [dict get $entry $corner] $corner $shifts])}]
+    set least ""
+    dict for {cell corners} $cells {
+      if {[lindex [dict get $corners SS] 3] > $::slew_limit} {
+        continue
+      }
+      set skew [expr {max([boundary_skew [dict get $corners SS] SS $shifts], [boundary_skew [dict get $corners FF] FF $shifts])}]
+      if {$least eq "" || $skew < $least} {
+        set least $skew
+      }
     }
+    set worst [expr {max($worst, $least)}]
   }
   return $worst
 }
@@ -187,7 +194,7 @@ if {[dict size $branches] > 0} {
       dict set changes [dict get $branch_cells $branch] $cell
     }
   }
-  puts $report [format "worst boundary skew with the banks' drivers as they stand: %.1f ps, was %.1f ps" $best_skew $standing_skew]
+  puts $report [format "worst boundary skew with the best driver for each bank: %.1f ps, was %.1f ps" $best_skew $standing_skew]
   puts $report ""
 }
 

@@ -2,18 +2,18 @@ name,figure,value
 soria_bank,bench_latency_cycles,10
 soria_bank,bench_latency_spread_cycles,0
 soria_bank,bench_lookups_per_kcycle,3999
-soria_bank,cell_area_um2,2286.09
+soria_bank,cell_area_um2,2159.68
 soria_bank,core_area_um2,14373
 soria_bank,die_area_um2,14496.6
 soria_bank,excepted_endpoints,0
 soria_bank,exceptions,2
-soria_bank,hold_slack_ns,0.006758
+soria_bank,hold_slack_ns,0.005099
 soria_bank,period_ns,0.8
-soria_bank,power_mw,17.3375
-soria_bank,setup_slack_ns,0.020935
+soria_bank,power_mw,17.4295
+soria_bank,setup_slack_ns,0.032916
 soria_bank,synth_cells,7878
 soria_bank,timed_endpoints,16924
-soria_bank,wire_length_um,108556
+soria_bank,wire_length_um,106186
 soria_fh,bench_latency_cycles,10
 soria_fh,bench_latency_spread_cycles,0
 soria_fh,bench_lookups_per_kcycle,3999

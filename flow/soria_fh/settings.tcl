@@ -24,9 +24,10 @@ set bank_driver_master BUFx12f_ASAP7_75t_SL
 set bank_driver_offset 6.0
 set trunk_pitch        100.0
 set trunk_layers       M6-M7
-set delay_masters      {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R
-                        BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R
-                        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL HB1xp67_ASAP7_75t_R}
+# Delay cells for the branches are SLVT like the rest of the clock network,
+# so that a branch's delay scales from SS to FF as the others do.
+set delay_masters      {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                        BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Branch offset
 # Routed and extracted, the banks' long M6 branches come out 20 ps (SS) and
