@@ -8,13 +8,11 @@ horizontal spine, and it is delivered as a merged GDS, a LEF abstract, a
 final netlist, and Liberty views with parasitics at three corners. Each
 figure below names the run that measured it, as the run log in ``runs/``
 records it, and is replaced when the design is signed off again. The block
-is handed off as release 1.1: the bank built from commit 55fc010, which run
-R10 signed off, and the top of that commit with the ``LANE_STALLED`` ECO
-(run E2), which runs R12 and R12b signed off. The ECO adds 24 cells and
-removes 9 near the west end of the spine and moves no other cell, so the
-outline, the pins and the clock tree are those of release 1.0, and figures
-measured on the release 1.0 top (runs R11, H3) stand where the table says
-so.
+is handed off as release 1.2: both levels built from the RTL at the release
+commit, with the core clock of both levels rebuilt as a designed structure
+(specification, Clocks), which the release run REL3 signed off. The outline,
+the pins and their order are those of release 1.1 (Outline and pins). The
+clock insertion, and so the chip's advance of ``core_clk``, changes (Clocks).
 
 
 ================
@@ -68,33 +66,39 @@ clock arrival at the block's own registers of that clock, and not from the
 clock pin. The project's constraints take this reference from the sign-off
 command's helper ``at_mean_arrival`` on the built tree, and the constraints in
 the package name it as a reference pin, the register whose arrival lies
-nearest the mean (Constraints). The registers at the ports are
-clocked within 30 ps of that mean (specification, Budgets, Clock budget). The
-outside shares of the port budgets (specification, Budgets, Boundary budgets)
+nearest the mean (Constraints). The registers at the ports are clocked from
+one trunk with the banks' port registers (specification, Clocks). The outside
+shares of the port budgets (specification, Budgets, Boundary budgets)
 therefore hold only when the chip's tree reaches each clock pin early by the
 block's insertion delay, so that the block's registers are clocked together
 with the chip's own.
 
 The table gives the insertion delay of a rising edge from each clock pin to
-the block's registers. The earliest and latest figures are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the timing
-views of the top built from commit 55fc010, at a slew of 20 ps at the pin;
-the ECO top's views give the same figures to the 0.01 ps of the tables.
-The views give them for slews from 0 to about 204 ps on ``core_clk`` and to
-about 225 ps on ``fab_clk``. The mean is the arrival that run R11 measured on
-the same layout, which counts from the
-input of the BUFx4 cell that the sign-off constraints place at every input,
-so it includes that cell's delay. All figures are in ps.
+the block's registers in release 1.2, and release 1.1's beside it. The
+earliest and latest figures are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of the timing views of the top of layout run
+L16, which the release run REL3 rebuilt, at a slew of 20 ps at the pin
+(``make check-clock-insertion``). The mean is the mean arrival at the top's
+registers that ``make flat-timing`` measured on the same layout, which counts
+from the input of the BUFx4 cell that the sign-off constraints place at every
+input; it was not measured at TT. All figures are in ps.
 
-======  ==========  ==========  ==========  ==========  ==========  ==========
-Corner  ``core_clk``                        ``fab_clk``
-------  ----------------------------------  ----------------------------------
-\       earliest    latest      mean        earliest    latest      mean
-======  ==========  ==========  ==========  ==========  ==========  ==========
-SS      568.6       624.5       624.1       261.5       279.2       277.6
-TT      421.4       462.2       457.6       189.4       201.3       197.4
-FF      334.0       373.8       361.5       146.9       156.1       151.5
-======  ==========  ==========  ==========  ==========  ==========  ==========
+======  ==============================  ==============================  ======================
+Corner  ``core_clk``, release 1.2       ``core_clk``, release 1.1       ``fab_clk``, 1.2
+------  ------------------------------  ------------------------------  ----------------------
+\       earliest   latest     mean      earliest   latest     mean      earliest   latest
+======  =========  =========  =========  =========  =========  =========  =========  =========
+SS      407.8      446.1      430.2      568.6      624.5      624.1      107.3      119.7
+TT      328.4      361.2      n/a        421.4      462.2      457.6      87.8       97.2
+FF      283.3      315.4      301.1      334.0      373.8      361.5      77.2       84.9
+======  =========  =========  =========  =========  =========  =========  =========  =========
+
+The chip must therefore advance ``core_clk`` by about 178 ps less at SS, 101 ps
+less at TT and 58 ps less at FF than for release 1.1, and ``fab_clk`` by
+about 160 ps less at SS (release 1.1: 261.5 to 279.2 ps at SS, 146.9 to
+156.1 ps at FF). A chip that kept release 1.1's advance would clock the
+block's registers that much early, which breaks hold at the strategy block on
+``evB``. The views carry the new figures.
 
 The timing of both levels was signed off with a transition of at most 90 ps
 at every pin of their clock networks, the clock pins included, which every

@@ -186,4 +186,33 @@ With ``HOLD_CELLS_LIMIT=30000`` the same layouts give
 6. Release 1.2
 ==============
 
-The same breakdown is repeated on the release 1.2 layouts.
+The same breakdown was repeated on the layout of run L16, which the release
+run REL3 rebuilt from its commit, with release 1.2's constraints (``make
+hold-breakdown``, report ``runs/c1_hold_breakdown_1_2.txt``). The table gives
+each group beside release 1.1's, bank groups for one copy.
+
+===========================  =========  =========  ===================
+Group                        1.1 cells  1.2 cells  1.2 FF pad, mean
+===========================  =========  =========  ===================
+bank inputs                  1,068      694        23.6 ps
+SRAM inputs                  63         55         44.7 ps
+bank internal                1,450      66         24.2 ps
+top ports, rx                3,272      2,346      46.7 ps
+top ports, AHB and test      31         13         n/a
+egress                       1,646      362        14.0 ps
+top internal                 973        55         22.0 ps
+die                          26,570     9,296
+die without SRAM inputs      26,066     8,856
+===========================  =========  =========  ===================
+
+The die holds 9,296 cells inserted by hold repair, within the 13,000 target,
+and ``make check-hold-cells`` passes. Most of the gain came from the scan
+links, which the clock stage now orders by clock arrival: the banks' internal
+group fell from 1,450 to 66 cells a copy, and the top's from 973 to 55. The
+bank's inputs fell from 1,068 to 694 a copy with the +4 ps input budget and
+the bank's shorter tree, where the plan's estimate kept nearly all of them,
+since its pads now need about 24 ps at FF and one delay cell covers most of
+them. The top's paths into the banks still need no pad. The ``rx`` inputs are
+the largest group left: their input delay counts from a reference register,
+and the timer takes no common clock path between that register and the
+capturing one, so the OCV of the whole tree is charged to each of them.
