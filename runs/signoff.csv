@@ -17,19 +17,19 @@ soria_bank,wire_length_um,106186
 soria_fh,bench_latency_cycles,10
 soria_fh,bench_latency_spread_cycles,0
 soria_fh,bench_lookups_per_kcycle,3999
-soria_fh,cell_area_um2,6391.57
+soria_fh,cell_area_um2,6109.75
 soria_fh,core_area_um2,194101
 soria_fh,die_area_um2,194101
 soria_fh,excepted_endpoints,733
 soria_fh,exceptions,15
-soria_fh,hold_slack_ns,0.004834
+soria_fh,hold_slack_ns,0.010099
 soria_fh,max_delays_ns,12.8
 soria_fh,period_ns,0.8
-soria_fh,power_mw,183.972
-soria_fh,setup_slack_ns,0.009653
-soria_fh,synth_cells,23359
+soria_fh,power_mw,183.253
+soria_fh,setup_slack_ns,0.010198
+soria_fh,synth_cells,23470
 soria_fh,timed_endpoints,43953
-soria_fh,wire_length_um,1.115e+06
+soria_fh,wire_length_um,1.10656e+06
 soria_fh_eco1,bench_latency_cycles,10
 soria_fh_eco1,bench_latency_spread_cycles,0
 soria_fh_eco1,bench_lookups_per_kcycle,3999
