@@ -76,8 +76,8 @@ with the chip's own.
 The table gives the insertion delay of a rising edge from each clock pin to
 the block's registers in release 1.2, and release 1.1's beside it. The
 earliest and latest figures are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables of the timing views of the top of layout run
-L16, which the release run REL3 rebuilt, at a slew of 20 ps at the pin
+``max_clock_tree_path`` tables of the timing views of the top that the
+release run REL3 built, at a slew of 20 ps at the pin
 (``make check-clock-insertion``). The mean is the mean arrival at the top's
 registers that ``make flat-timing`` measured on the same layout, which counts
 from the input of the BUFx4 cell that the sign-off constraints place at every
@@ -90,11 +90,11 @@ Corner  ``core_clk``, release 1.2       ``core_clk``, release 1.1       ``fab_cl
 ======  =========  =========  =========  =========  =========  =========  =========  =========
 SS      407.8      446.1      430.2      568.6      624.5      624.1      107.3      119.7
 TT      328.4      361.2      n/a        421.4      462.2      457.6      87.8       97.2
-FF      283.3      315.4      301.1      334.0      373.8      361.5      77.2       84.9
+FF      286.2      317.9      301.1      334.0      373.8      361.5      77.2       85.0
 ======  =========  =========  =========  =========  =========  =========  =========  =========
 
 The chip must therefore advance ``core_clk`` by about 178 ps less at SS, 101 ps
-less at TT and 58 ps less at FF than for release 1.1, and ``fab_clk`` by
+less at TT and 56 ps less at FF than for release 1.1, and ``fab_clk`` by
 about 160 ps less at SS (release 1.1: 261.5 to 279.2 ps at SS, 146.9 to
 156.1 ps at FF). A chip that kept release 1.1's advance would clock the
 block's registers that much early, which breaks hold at the strategy block on
@@ -108,21 +108,20 @@ layouts, in each mode at SS and FF, and fails where one is over the limit.
 Inside the block the top's tree drives the banks' clock pins, and the top's
 sessions of the check include them. The table gives, for each level, the
 clock-pin slew that its timing relies on, the worst slew that the check
-measured (run K1, commit 55fc010, and the same on the ECO top in run K2,
-the same in both modes) and the
+measured in the release run REL3 (the same in both modes) and the
 ``max_transition`` that the level's Liberty views give its clock pins.
 
 ======  ======================  =====  ==========  ==========  ==========================
 Level   Clock pins              Limit  Worst, SS   Worst, FF   Liberty ``max_transition``
 ======  ======================  =====  ==========  ==========  ==========================
-bank    ``core_clk``            90 ps  61.6 ps     41.9 ps     224 ps
-top     ``core_clk``,           90 ps  76.1 ps     64.2 ps     204 ps (``core_clk``),
-        ``fab_clk``                                            225 ps (``fab_clk``)
+bank    ``core_clk``            90 ps  43.0 ps     37.9 ps     223 ps
+top     ``core_clk``,           90 ps  77.8 ps     70.9 ps     227 ps (``core_clk``),
+        ``fab_clk``                                            226 ps (``fab_clk``)
 ======  ======================  =====  ==========  ==========  ==========================
 
 The views' figures come from the view writer, and no timing of the block was
 signed off at them. The chip must therefore hold ``core_clk`` and ``fab_clk``
-at the block's pins to 90 ps, and not to the 204 ps and 225 ps that a tool
+at the block's pins to 90 ps, and not to the 227 ps and 226 ps that a tool
 reading only the views would allow.
 
 
@@ -234,13 +233,12 @@ The table gives the drop of each level against its share.
 ======  ================  ================  ================  ======================
 Level   Share             ``VDD`` drop      ``VSS`` drop      Run
 ======  ================  ================  ================  ======================
-bank    1.0% (7.0 mV)     0.45% (3.13 mV)   0.40% (2.77 mV)   R10, commit 55fc010
-top     2.0% (14.0 mV)    1.53% (10.7 mV)   1.41% (9.85 mV)   R12, ECO top
+bank    1.0% (7.0 mV)     0.63% (4.44 mV)   0.58% (4.08 mV)   L13, REL3
+top     2.0% (14.0 mV)    1.49% (10.4 mV)   1.44% (10.1 mV)   R13
 ======  ================  ================  ================  ======================
 
-The workload draws 17.34 mW in each bank (run R10) and 184.0 mW in the whole
-block with its eight banks (run R12, as in release 1.0), at the typical
-corner.
+The workload draws 17.43 mW in each bank (runs L13 and REL3) and 183.25 mW
+in the whole block with its eight banks (run R13), at the typical corner.
 
 
 ============
@@ -311,24 +309,28 @@ The hand-off package holds the same files. A fresh session that times the
 top from the package alone, with its own SDC, one corner a session, agrees
 with sign-off within 0.1 ps, because the package's SPEF is sign-off's
 extraction and its reference pins lie at the mean (Constraints). The table
-gives the top's worst slacks in ps, on release 1.1 (the ECO top) and, for
-comparison, on release 1.0.
+gives the top's worst slacks in ps, on release 1.2 and, for comparison, on
+releases 1.1 (the ECO top) and 1.0.
 
 =================  ===============  ===============  ===============
 Figure             Sign-off         Flat             Package
 =================  ===============  ===============  ===============
+Setup at SS, 1.2   +10.2 (R13)      +10.0 (REL3)     +10.3 (REL3)
+Hold at FF, 1.2    +10.1 (R13)      +9.5 (REL3)      +10.1 (REL3)
 Setup at SS, 1.1   +9.8 (R12)       +9.6 (F6)        +9.9 (H4)
 Hold at FF, 1.1    +5.6 (R12)       +4.7 (F6)        +4.7 (H4)
 Setup at SS, 1.0   +9.7 (R11)       +9.5 (F5)        +9.8 (H3)
 Hold at FF, 1.0    +4.8 (R11)       +5.7 (F5)        +4.7 (H3)
 =================  ===============  ===============  ===============
 
-Inside the banks the flat timing reads +7.8 ps of hold at FF, and the bank's
-own sign-off (run R10) reads +20.9 ps of setup at SS and +6.8 ps of hold at
-FF. The bank's port registers and the top's registers on the same paths are
-clocked within 18.6 ps of each other at SS and 22.0 ps at FF (runs F5 and
-F6),
-against the 30 ps of the specification (Budgets, Clock budget).
+Inside the banks the flat timing of release 1.2 reads +9.5 ps of hold at FF,
+and the bank's own sign-off (runs L13 and REL3) reads +32.9 ps of setup at
+SS and +5.1 ps of hold at FF. The bank's port registers and the top's
+registers on the same paths are clocked within 14.2 ps of each other at SS
+and 16.8 ps at FF (run REL3), against the 15 ps of the specification
+(Budgets, Clock budget), which the figure at FF misses by 1.8 ps. The bank's
+hold budgets assume 15 ps; flat hold, which reads both levels together, is
+met in every placement at both corners.
 
 
 ===========
@@ -467,7 +469,7 @@ estimated on the signed-off layout, with the run that reported it.
    * - IR drop
      - Static only, with ideal supplies at the feed points. Dynamic drop
        and electromigration were not analysed.
-     - R10 and R11, commit 55fc010
+     - L13 and R13, release 1.2
    * - DRC
      - The kit's deck ran on 392 of the top's 1,960 windows (run R11) and on
        36 of the bank's 156 windows (run R10). Four further draws of the bank
@@ -480,14 +482,17 @@ estimated on the signed-off layout, with the run that reported it.
        removed (fillers included). Markers
        in rules that the stock blocks break too were not judged, 280,963 of
        them at the top and 15,517 in the bank (280,973 on the release 1.1
-       top in REL2). The kit has no antenna rules, so antennas were not
-       checked.
-     - R11 and R10, commit 55fc010; REL2 and D1, commit 511ea82
+       top in REL2). On release 1.2 the deck ran its own draw of 392 of the
+       top's windows (run R13) and of the bank's (runs L13 and REL3) and
+       passed, and no further draws were made. The kit has no antenna
+       rules, so antennas were not checked.
+     - R11 and R10, commit 55fc010; REL2 and D1, commit 511ea82; L13, R13
+       and REL3, release 1.2
    * - LVS
      - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
        the cells' pins, no device was extracted, and the banks were traced
        to their pins at the top.
-     - R11, commit 55fc010
+     - R11, commit 55fc010; R13, release 1.2
    * - SRAM layout
      - The GDS holds the SRAMs as empty cells, taken as their LEF pins. The
        chip's merge must supply their layout.
@@ -496,17 +501,17 @@ estimated on the signed-off layout, with the run that reported it.
      - One set of RC rules serves the slow and the fast corner.
      - R11, commit 55fc010
    * - Timing margins
-     - The top's thinnest margins (Timing views) are hold at FF from
-       ``rx0_data`` to the head registers of ingress lane 0, whose inputs
-       may change at the mean clock edge, and setup at SS from the
-       crossbar's launch registers of lane 2 to the request pins of bank 3.
-     - R11, commit 55fc010
+     - On release 1.2 the top's thinnest margins are setup at SS from the
+       crossbar's launch registers of lane 3 to the request pins of bank 3
+       (+10.2 ps) and hold at FF (+10.1 ps). In release 1.0 the thinnest
+       hold was from ``rx0_data`` to the head registers of ingress lane 0.
+     - R11, commit 55fc010; R13, release 1.2
    * - Flat timing
      - Sign-off times the top with the banks as their Liberty views. Flat
        timing of both levels ran at SS and FF in both modes, not at TT. The
        package's fresh session timed both levels in both modes at SS and FF,
        not at TT.
-     - F5 and H3, commit 55fc010
+     - F5 and H3, commit 55fc010; REL3, release 1.2
    * - Power
      - The activity comes from a run without cell delays, so glitch power is
        left out.
@@ -517,8 +522,8 @@ estimated on the signed-off layout, with the run that reported it.
        covers. In the sign-off command's RTL comparison 44 of 28,479 points
        (the hash registers of the ingress lanes) rest on 20,000 random cycles
        rather than a proof. ``make equiv-top-final`` proves all 44 on the
-       final netlist.
-     - R11 and E1, commit 55fc010
+       final netlist, and did so on release 1.2.
+     - R11 and E1, commit 55fc010; R13 and REL3, release 1.2
    * - Clock crossings
      - The ``shift`` mode was not searched. The entries for ``core_rst_n``
        and ``scan_in`` stand with a written reason and were not verified.
