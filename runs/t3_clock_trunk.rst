@@ -122,13 +122,13 @@ renamed. Run L13 passed both.
 =====================
 
 The table gives the figures of the layout that the release was built from,
-from ``make flat-timing``, ``make check-clock-insertion``, ``make
-hold-breakdown`` and the clock trim's report.
+from ``make flat-timing``, ``make check-clock-insertion`` and ``make
+hold-breakdown``.
 
 ==========================================  ====================  ====================
-Figure                                      Release 1.1           Run L16
+Figure                                      Release 1.1           Release 1.2, REL3
 ==========================================  ====================  ====================
-top insertion, latest sink, SS / FF         624.5 / 373.8 ps      446.1 / 315.4 ps
+top insertion, latest sink, SS / FF         624.5 / 373.8 ps      446.1 / 317.9 ps
 bank insertion, latest sink, SS / FF        238.0 / 130.7 ps      145.4 / 97.7 ps
 boundary skew, SS / FF                      18.6 / 22.0 ps        14.2 / 16.8 ps
 bank port-register spread, SS / FF          12 / 10 ps            11.3 / 9.1 ps
@@ -137,7 +137,12 @@ hold-repair cells, bank / top / die         2,581 / 5,922 /       815 / 2,776 / 
 flat setup at SS, hold at FF                +9.6 / +4.7 ps        +10.0 / +9.5 ps
 ==========================================  ====================  ====================
 
-Two targets are missed. The top's insertion at FF is 315.4 ps against
+The release run REL3 rebuilt the same layout from commit 8a86eb2 (its final
+DEFs and the top's netlist equal to run L16's line for line), and its figures
+are in the table. Its own fast view of the top read 317.9 ps at FF, where run
+L16's had read 315.4 ps; the other figures are equal.
+
+Two targets are missed. The top's insertion at FF is 317.9 ps against
 270 ps, because the SLVT clock cells lose only 0.71 of their delay from SS to
 FF where the plan's estimate took 0.6, and the east branch sets the latest
 top register. The boundary skew at FF is 16.8 ps against 15 ps, because the
