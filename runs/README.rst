@@ -58,10 +58,23 @@ K2     a8e8f6a     both   clock slew      n/a     n/a       n/a    n/a       n/a
 H4     a8e8f6a     both   hand-off        +9.9    0         +4.7   n/a       n/a    n/a         package of release 1.1, below
 REL2   511ea82     both   release         +9.8    0         +5.6   0         0      6,393       SIGNOFF PASS, :doc:`rel2_release`
 D1     511ea82     top    DRC draws       n/a     n/a       n/a    n/a       n/a    n/a         seeds 3 to 5, :doc:`c2_closure`
+HB1    511ea82     both   hold cells      n/a     n/a       n/a    n/a       n/a    n/a         :doc:`c1_hold_breakdown`
+L1     080138a*    both   flat timing     n/a     n/a       n/a    0         n/a    n/a         skew 77.0 ps, :doc:`t3_clock_trunk`
+L3     080138a*    both   routed          n/a     n/a       n/a    0         n/a    n/a         :doc:`t3_clock_trunk`
+L6     080138a*    both   flat timing     +9.9    0         +4.8   0         n/a    n/a         skew 20.8 ps, :doc:`t3_clock_trunk`
+L10    c7ad0ab*    both   flat timing     +9.5    0         +6.8   0         n/a    n/a         skew 15.4 ps, :doc:`t3_clock_trunk`
+L11    c7ad0ab*    both   flat timing     +9.5    0         +7.7   0         n/a    n/a         reorder fault, :doc:`t3_clock_trunk`
+L13    e9827ef*    bank   sign-off        +32.9   0         +5.1   0         0      2,160       SIGNOFF PASS, :doc:`t3_clock_trunk`
+L16    8a86eb2     both   flat timing     +10.0   0         +9.5   0         n/a    n/a         skew 16.8 ps, :doc:`t3_clock_trunk`
+R13    8a86eb2     top    sign-off        +10.2   0         +10.1  0         0      6,110       SIGNOFF PASS, :doc:`rel3_release`
+REL3   df1a341     both   release         +10.2   0         +10.1  0         0      6,110       :doc:`rel3_release`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
-the placer's design area (cells, taps and macros) at placement. DRC counts the
+the placer's design area (cells, taps and macros) at placement. A commit
+marked with an asterisk was made after the run, from the working state that
+the run read, as the layout runs of release 1.2 tried each change before it
+was committed. DRC counts the
 router's markers; the kit's KLayout deck found no marker beyond the stock
 blocks' in R1.
 
@@ -283,6 +296,16 @@ unchanged. The record is in :doc:`rel2_release`. Three further DRC draws
 of the shipped top (run D1, seeds 3 to 5) passed with markers only in the
 stock blocks' rules; with REL2's draw they cover 808 of the 1,960 windows.
 
+Release 1.2 rebuilds the core clock of both levels. Run HB1 broke release
+1.1's 26,570 hold-repair cells down by endpoint group and found the scan
+links the largest group (:doc:`c1_hold_breakdown`). Layout runs L1 to L16
+built the top's trunk, the bank's tree, the scan reorder and the trim of the
+register branches, and found and fixed a fault of the first scan reorder
+(:doc:`t3_clock_trunk`). Run L13 signed off the bank and run R13 the top of
+run L16, each recording its figures, and the release run REL3 rebuilt both
+levels in a clean clone and signed them off under the release bars
+(:doc:`rel3_release`).
+
 .. toctree::
    :hidden:
 
@@ -301,3 +324,6 @@ stock blocks' rules; with REL2's draw they cover 808 of the 1,960 windows.
    b2_bench_release_1_1
    e2_eco_lane_stalled
    rel2_release
+   c1_hold_breakdown
+   t3_clock_trunk
+   rel3_release

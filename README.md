@@ -10,17 +10,20 @@ the ways, rescales the price and emits a 112-bit series event on its own lane
 at the east edge, 10 cycles after the record was taken, from every bank. Table
 writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
-![Routed top level (layout built from commit 55fc010, signed off in run R11): eight banks around the spine](runs/soria_fh_final_small.png)
+![Routed top level (layout run L16, commit 8a86eb2, rebuilt in release run REL3): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: release 1.1 is the released design. Main holds the work on
-release 1.2, which rebuilds the core clock of both levels and recovers hold
-padding, and is not signed off yet.** Release 1.1 changed one register,
-`LANE_STALLED`, which counts the records held off at each lane's port
-(interface specification, Counters and Revisions). It shipped as an ECO on
-the release 1.0 top's routed database. On main that change is part of the
-RTL, model and bench, and the top is built from the RTL again. Open items
-stand in `tb/pending`, the one list of open items that the sign-off command
-reads while the bench is locked.
+**Status: release 1.2 rebuilds the core clock of both levels as a designed
+structure and recovers hold padding. Both levels give SIGNOFF PASS (runs L13
+and R13, and the release run REL3), and four targets of the release stay
+open** (`tb/pending`, the one list of open items that the sign-off command
+reads while the bench is locked): the top's clock insertion at FF (317.9 ps
+against 270 ps), the boundary skew at FF (16.8 ps against 15 ps), the top's
+clock network power (7.52 mW against 6.0 mW) and the bank's power (17.43 mW
+against release 1.1's 17.34 mW). Release 1.1's `LANE_STALLED` change
+(interface specification, Counters and Revisions) is now part of the RTL,
+model and bench, and the top is built from the RTL again. Each figure names
+the run that made it, recorded in `runs/`. Known weaknesses are listed at
+the end.
 
 Each release is rebuilt from its own commit, in a clean clone with the locked
 limits beside it, by `make signoff` (add `SIGNOFF_FLAGS=--release` for the
@@ -30,6 +33,47 @@ release bars) and then `make handoff handoff-timing`:
 |---|---|---|
 | 1.0 | a056646 | both levels from the RTL |
 | 1.1 | 511ea82 | both levels of release 1.0, then the ECO on the top (`flow/eco1/`, `eco/lane_stalled.patch`) |
+| 1.2 | df1a341 | both levels from the RTL, with the designed clock trees |
+
+## Release 1.2
+
+Release 1.2 is commit df1a341: commit 8a86eb2, which holds everything that
+`make signoff` builds, with the top's figures recorded in `runs/signoff.csv`
+by its own sign-off run R13. In a clean clone beside the locked limits, `make
+signoff` rebuilt both levels from the RTL and ran the project's checks, and
+the sign-off command then gave SIGNOFF PASS under the release bars on the
+bank (29 checks) and the top (30 checks), on the clone's layouts (run REL3,
+`runs/rel3_release.rst`, verdicts in `runs/release_1.2_verdicts.txt`). The
+core clock of the top is a scripted trunk from the pin to a root between
+columns 1 and 2, an H-tree to the bank pins and repeated branches to the
+top's registers (specification, Clocks), drawn below; the bank's tree is
+scripted too. The table gives each target of the release, release 1.1's
+figure, the shipped figure and the run that measured it.
+
+| Figure | Target | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Top `core_clk` insertion, latest sink, SS / FF | <= 450 / 270 ps | 624.5 / 373.8 ps | 446.1 / **317.9** ps | `make check-clock-insertion` (REL3) |
+| Bank insertion, latest register or SRAM pin, SS | <= 200 ps | 238.0 ps | 145.4 ps | `make check-clock-insertion` (REL3) |
+| Boundary skew, every placement, SS / FF | <= 15 ps | 18.6 / 22.0 ps | 14.2 / **16.8** ps | `make flat-timing` (REL3) |
+| Hold-repair cells, die (SRAM-input pads) | <= 13,000 | 26,570 (504) | 9,296 (440) | `make check-hold-cells` (REL3) |
+| SLVT share, bank / top | <= 28% | 5.6 / 19.3% | 3.0 / 18.8% | `make check-targets` (REL3) |
+| Top clock network power, workload at TT | <= 6.0 mW | 8.34 mW | **7.52** mW | `make check-clock-power` (R13, REL3) |
+| Power, workload at TT, bank / top | no higher | 17.34 / 183.97 mW | **17.43** / 183.25 mW | sign-off `power` (L13, R13, REL3) |
+| Flat setup at SS / hold at FF | slack >= 0 | +9.6 / +4.7 ps | +10.0 / +9.5 ps | `make flat-timing` (REL3) |
+| Clock-pin slew, bank / top, SS | <= 90 ps | 61.6 / 76.1 ps | 43.0 / 77.8 ps | `make check-clock-slew` (REL3) |
+
+Figures in bold miss their target and stand in `tb/pending` with their
+cause. Three builds of the trunk and its balance were made for the insertion
+and the skew (runs L6, L9 to L11 and L16 in `runs/t3_clock_trunk.rst`). The
+two power figures were not worked on beyond one trial of smaller taps in the
+bank. The hold cells came down mainly because the clock stage now orders
+each scan chain by clock arrival before hold repair, and the bank's input hold budget rose from -11 ps to
++4 ps (`runs/c1_hold_breakdown.rst`). The outline, pins and pin order are
+those of release 1.1, and the LEF views now mark `core_clk` and `fab_clk`
+as clock pins. The chip must advance `core_clk` by less than for release
+1.1 (integration notes, Clocks).
+
+![Top clock trunk over the floorplan (layout run L16): trunk red, H-tree to the bank pins blue, register branches green and orange](runs/soria_fh_clock_trunk.png)
 
 ## Release 1.1
 
@@ -82,56 +126,50 @@ runs the project's checks on it.
 ## Targets and results
 
 The table gives each target of the requirements, the figure measured on
-release 1.1 as shipped (the bank of run R10 and the ECO top of run E2), and
-the run that measured it (see the run log in `runs/`).
+release 1.2 (the layouts of run L16, rebuilt in the release run REL3, and
+the sign-off runs L13, R13 and REL3), and the run that measured it (see the
+run log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +20.9 ps; top +9.8 ps; flat +9.6 ps | sign-off R10, R12, REL2; `make flat-timing` (F6, REL2) |
-| Hold at SS and FF | slack >= 0 | bank +6.8 ps; top +5.6 ps; flat +4.7 ps (inside a bank +7.8 ps) | sign-off R10, R12, REL2; `make flat-timing` (F6, REL2) |
-| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R12) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +32.9 ps; top +10.2 ps; flat +10.0 ps | sign-off L13, R13, REL3; `make flat-timing` (REL3) |
+| Hold at SS and FF | slack >= 0 | bank +5.1 ps; top +10.1 ps; flat +9.5 ps | sign-off L13, R13, REL3; `make flat-timing` (REL3) |
+| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R13) |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
-| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` (E2 layout) |
-| Partition utilization | 54% | 54.1% at floorplan, 55.4% routed | `make check-targets` (F5 layout) |
-| Channels between banks | <= 10 um | 9.936 um | `make check-targets` (E2 layout) |
+| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` (REL3) |
+| Partition utilization | 54% | 54.1% at floorplan, 54.5% routed | `make check-targets` (REL3) |
+| Channels between banks | <= 10 um | 9.936 um | `make check-targets` (REL3) |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 5.6%, top 19.3% (9,878 of 51,137 cells) | `make check-targets` (E2 layout) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.45%; top VDD 1.53%, VSS 1.41% | sign-off `ir` (R10, R12, REL2) |
-| Boundary registers across levels | within 30 ps | 18.6 ps at SS, 22.0 ps at FF | `make flat-timing` (F6, REL2) |
-| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,496.6 and 194,100.6 um2 | sign-off `goals` (R10, R12, REL2) |
-| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 61.6 ps, top 76.1 ps at SS; sign-off reads 29.2 ps (bank) and 20.9 ps (top) at TT | `make check-clock-slew` (K2); sign-off `clocks` (R10, R12) |
-| ECO, frozen figures | goals of `soria_fh_eco1.toml` | 24 cells added, 9 removed, 0 resized, 0 moved, 71 nets rerouted | sign-off `frozen`, `goals` (R12, REL2) |
-| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-eco` (E2 layout, REL2) |
+| SLVT share | <= 28% per level | bank 3.0% (325 of 10,937), top 18.8% (9,021 of 47,990) | `make check-targets` (REL3) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.63%; top 1.49% | sign-off `ir` (L13, R13) |
+| Boundary registers across levels | within 15 ps | 14.2 ps at SS, **16.8 ps at FF** | `make flat-timing` (REL3) |
+| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,497 and 194,101 um2 | sign-off `goals` (L13, R13) |
+| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 43.0 ps, top 77.8 ps at SS | `make check-clock-slew` (REL3); sign-off `clocks` (L13, R13) |
+| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-final` (REL3) |
 
 ## Build and test
 
 The test command is `make ci`. It runs the sign-off command's function checks
-on both levels (lock, design, testbench, coverage, mutants), the bank's flow through
-placement with its gate, the equivalence of the placed bank with the RTL, the
-early sign-off of both placed levels, and the project's own floorplan, scan
-and four-state checks. For the ECO it makes the patched copy
-(`make eco-source`), runs the sign-off command's lock, design and testbench
-checks on it (`signoff/soria_fh_eco1.toml`), and runs that testbench on the
-release 1.0 RTL, where it must fail (`make eco-bench-on-release`). It ends
-with a line `checks: N passed, M failed`.
+on both levels (lock, design, testbench, coverage, mutants), the bank's flow
+through placement with its gate, the equivalence of the placed bank with the
+RTL, the early sign-off of both placed levels, and the project's own
+floorplan, scan and four-state checks. It ends with a line `checks: N passed,
+M failed`.
 
-`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS and
-timing views, applies the ECO to the top (`make eco`: the edit, repair and
-finish stages of `flow/eco1/` on the released top's final database, GDS and
-views into `build/soria_fh_eco1`), and runs the sign-off command on the bank
-and then on the top as shipped (`signoff/soria_fh_eco1.toml`), followed by
-the project's own checks on the shipped layouts: the flat timing across both
-levels, the target checks, the clock-slew check, the equivalence of the ECO
-netlist with the patched RTL (`make equiv-top-eco`), the floorplan check, the
-scan shift through every chain of the bank and of the ECO top, and the
-four-state run of the patched RTL. `make signoff SIGNOFF_FLAGS=--release`
-applies the sign-off command's release bars. `SHIPPED_TOP_DIR=build/soria_fh`
-points the project's own checks at the release 1.0 top. `make layout` stops
-after the GDS and views of both releases. The release 1.0 top's layout has a
-clock trim stage between routing and the finish (`make trim-top`), which
-reads both levels flat and sizes the buffer at each bank's clock pin (see
-`runs/t1_clock_trim.rst`).
+`make signoff` rebuilds both levels from the RTL to GDS and timing views,
+runs the sign-off command on the bank and then on the top, and then the
+project's own checks on the final layouts: the flat timing across both
+levels with the boundary skew, the target checks, the clock-slew, clock
+insertion and clock power checks, the hold-repair cell count, the
+equivalence of the top's final netlist with the RTL, the floorplan check, the
+scan shift through every chain of both final netlists and the four-state
+run. `make signoff SIGNOFF_FLAGS=--release` applies the sign-off command's
+release bars, and `--record` renews `runs/signoff.csv`. `make layout` stops
+after the GDS and views. The top's layout has a clock trim stage between
+routing and the finish (`make trim-top`), which reads both levels flat and
+sizes the first cell of each register branch and the driver of each bank's
+clock pin (see `runs/t1_clock_trim.rst` and `runs/t3_clock_trunk.rst`).
 
 The build needs the `signoff` command on the path, the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`
@@ -147,10 +185,10 @@ Verilator and KLayout. Build output goes to `build/`.
 | `model/` | reference model, SRAM and clock-gate simulation models |
 | `tb/`, `tests/` | top-level testbench, four-state bench, scan shift benches |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts, one per stage, and their make rules; `flow/eco1/` holds the release 1.1 ECO |
-| `eco/` | the release 1.1 patch of the RTL, model and testbench |
+| `flow/` | layout scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `signoff/` | sign-off configurations and locked limits |
+| `tb/pending` | open items, the one list that the sign-off command reads |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | run log, run records, layout pictures, recorded figures |
 | `tools/` | everything that names the team's tools |
@@ -161,15 +199,16 @@ The east-edge pin order of the event lanes, which the strategy block's owners
 need, is given in the specification, section Floorplan, East-edge pin order.
 `make layout flat-timing handoff` collects into `build/handoff/` the GDS, LEF,
 Liberty at three corners, final netlist, SPEF and SDCs of the bank and of the
-top as shipped (the ECO top), the flat timing reports and the integration
-notes (`doc/integration.rst`), with a manifest of sizes and SHA-256 sums. Its
-SDCs are generated from the layouts packaged, with the port budgets'
-reference pins written out, and read without the sign-off command. `make
+top, the flat timing reports and the integration notes
+(`doc/integration.rst`), with a manifest of sizes and SHA-256 sums. Its SDCs
+are generated from the layouts packaged, with the port budgets' reference
+pins written out, and read without the sign-off command. `make
 handoff-timing` times both levels in both modes from that package alone: the
-release 1.1 package reads +9.9 ps of setup at SS and +4.7 ps of hold at FF
-for the top, and +20.8 and +6.7 ps for the bank (run H4). The integration
-notes give what the chip needs from the block, from its outline and clock
-arrival to its power feed and timing views.
+release 1.2 package reads +10.3 ps of setup at SS and +10.1 ps of hold at FF
+for the top, and +27.2 and +5.2 ps for the bank (run REL3). Its LEF pins are
+those of release 1.1 (`make compare-lef-pins`). The integration notes give
+what the chip needs from the block, from its outline and clock arrival,
+which changes with release 1.2, to its power feed and timing views.
 
 ## Known weaknesses
 
@@ -181,7 +220,17 @@ arrival to its power feed and timing views.
   bank 4: the stray request always meets a bank that is still in reset, one
   register further down the spine. The reasons and the simulation traces are
   in `runs/b2_bench_release_1_1.rst`.
-- The top's worst hold is +5.6 ps at FF (run R12), on the ingress head
-  registers from the rx pins, whose minimum input delay is zero.
+- The clock stage balances the top's register branches against the banks on
+  placement estimates, which put the east branch later than routing does
+  and the banks' long branch earlier. The clock trim after routing corrects
+  what one cell on each branch and each bank driver can, and the boundary
+  skew at FF stays 1.8 ps over its 15 ps (`runs/t3_clock_trunk.rst`). A
+  change to the floorplan or the RTL can move these figures by several ps.
+- The `rx` inputs hold 2,346 of the top's 2,776 hold-repair cells. Their
+  input delay counts from a reference register, and the timer credits no
+  common clock path between that register and the capturing one, so each
+  pad covers the OCV of the whole tree.
+- The bank's clock stage takes about five minutes, most of it in timing the
+  tree on its global routes while its leaves are sized.
 - The testbench's workload run stalls little, so the exact `LANE_STALLED`
   check rests mainly on the contention, backpressure, burst and reset runs.
