@@ -30,6 +30,12 @@ model = ["model/fakeram_256x128.sv"]
 # view charges 1.345 pJ on each clock edge whatever the access, which with its
 # leakage gives 3.50 mW per SRAM at 0.8 ns in the workload run, so no macro
 # power is added.
+[power]
+# The workload's measuring window: its 2,000 core_clk cycles, from the falling
+# edge at 2,609.6 ns to the one at 4,209.6 ns, as the specification (Power)
+# states and make power-window finds from the workload's own run.
+from_ns = 2609.6
+to_ns   = 4209.6
 
 # Scan
 [[inserted]]

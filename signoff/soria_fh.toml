@@ -35,6 +35,11 @@ lib  = { slow = "build/soria_bank/views/soria_bank_slow.lib", typical = "build/s
 # own net's M9 and M8 straps cross under it, as the top's grid script lists
 # them in build/soria_fh/reports/bumps.rpt.
 [power]
+# The workload's measuring window: its 2,000 core_clk cycles, from the falling
+# edge at 2,609.6 ns to the one at 4,209.6 ns, as the specification (Power)
+# states and make power-window finds from the workload's own run.
+from_ns = 2609.6
+to_ns   = 4209.6
 sources.VDD = [
   ["M9", 16.840, 12.350], ["M9", 16.840, 92.350], ["M9", 16.840, 172.350],
   ["M9", 16.840, 252.350], ["M9", 16.840, 332.350], ["M9", 56.840, 52.350],
