@@ -39,7 +39,31 @@ $(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.
 
 $(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl,))
 $(eval $(call layout_stage,soria_bank,7_route,flow/route.tcl,$(BANK_DIR)/6_cts.odb flow/corners.tcl,))
-$(eval $(call layout_stage,soria_bank,8_finish,flow/finish.tcl,$(BANK_DIR)/7_route.odb flow/corners.tcl,))
+# Leaf trim on the routed bank, in two rounds: each corner's measurement
+# with the views' constraints, then the ECO
+# $(1) stage measured, $(2) corner
+define leaf_measure
+$(BANK_DIR)/reports/leaf_trim_$(1)_$(2).txt: $(BANK_DIR)/$(1).odb flow/soria_bank/leaf_measure.tcl flow/common.tcl \
+    flow/corners.tcl flow/extract.tcl flow/soria_bank/settings.tcl constraints/soria_bank.func.sdc
+	LEVEL=soria_bank LEVEL_DIR=$(BANK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/soria_bank.func.sdc SORIA_SDC_VIEWS=1 \
+	  STAGE=$(1) CORNER=$(2) OPENROAD=$(OPENROAD) $(PNR) -no_init -no_splash -threads 4 -exit flow/soria_bank/leaf_measure.tcl \
+	  >$(BANK_DIR)/logs/leaf_measure_$(1)_$(2).log 2>&1 || { tail -40 $(BANK_DIR)/logs/leaf_measure_$(1)_$(2).log; exit 1; }
+endef
+
+# $(1) stage read, $(2) stage written
+define leaf_trim
+$(BANK_DIR)/$(2).odb: $(BANK_DIR)/$(1).odb $(BANK_DIR)/reports/leaf_trim_$(1)_SS.txt $(BANK_DIR)/reports/leaf_trim_$(1)_FF.txt \
+    flow/soria_bank/leaf_trim.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/soria_bank/settings.tcl \
+    $(call flow_sdc,soria_bank)
+	$(call flow_env,soria_bank) STAGE=$(1) OUTPUT=$(2) \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/soria_bank/leaf_trim.tcl >$(BANK_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(BANK_DIR)/logs/$(2).log; exit 1; }
+endef
+
+$(foreach stage,7_route 7_trim1,$(foreach corner,SS FF,$(eval $(call leaf_measure,$(stage),$(corner)))))
+$(eval $(call leaf_trim,7_route,7_trim1))
+$(eval $(call leaf_trim,7_trim1,7_trim))
+$(eval $(call layout_stage,soria_bank,8_finish,flow/finish.tcl,$(BANK_DIR)/7_trim.odb flow/corners.tcl,))
 $(BANK_DIR)/6_final.def: $(BANK_DIR)/8_finish.odb ;
 
 $(eval $(call layout_stage,soria_fh,2_floorplan,flow/soria_fh/floorplan.tcl,$(TOP_DIR)/1_synth.v,$(BANK_LEF) $(BANK_LIB)))
@@ -150,7 +174,7 @@ $(eval $(call top_view,TT,typical,))
 $(eval $(call top_view,FF,fast,))
 
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
-.PHONY: cts-bank route-bank finish-bank views-bank
+.PHONY: cts-bank route-bank trim-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
 .PHONY: cts-top route-top trim-top finish-top views-top
 
@@ -161,6 +185,7 @@ place-bank:     $(BANK_DIR)/5_place.odb $(BANK_DIR)/reports/place.png
 abstract-bank:  $(BANK_ABSTRACT_LEF) $(BANK_ABSTRACT_LIB)
 cts-bank:       $(BANK_DIR)/6_cts.odb
 route-bank:     $(BANK_DIR)/7_route.odb
+trim-bank:      $(BANK_DIR)/7_trim.odb
 finish-bank:    $(BANK_DIR)/6_final.gds $(BANK_DIR)/reports/final.png
 views-bank:     $(BANK_VIEWS)/soria_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/soria_bank_$(corner).lib)
 

@@ -126,22 +126,31 @@ set clock_port [$block findBTerm core_clk]
 set port_net   [$clock_port getNet]
 set gates      {}
 set registers  {}
-set sram_clocks {}
+set sram_gates {}
 foreach iterm [loads_of $port_net] {
   set inst [$iterm getInst]
-  if {[$inst isBlock]} {
-    lappend sram_clocks $iterm
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set macro_pin ""
+    foreach load [loads_of [[output_of $inst] getNet]] {
+      if {[[$load getInst] isBlock]} {
+        set macro_pin $load
+      }
+    }
+    if {$macro_pin ne ""} {
+      lappend sram_gates [list $inst $macro_pin]
+    } else {
+      lappend gates $inst
+    }
   } else {
     lappend registers $iterm
   }
 }
 
-# SRAM clock pins off the clock net
-# The pins join the leaf level once the tree stands.
-foreach pin $sram_clocks {
-  $pin disconnect
+# SRAM clock gates off the clock net
+# Each SRAM's gate becomes the last stage of the SRAM's own branch, at leaf
+# depth, once the tree stands.
+foreach entry $sram_gates {
+  [[lindex $entry 0] findITerm CLK] disconnect
 }
 
 # Leaves below the gates
@@ -358,11 +367,12 @@ estimate_from_routes
 
 # SRAM clocks on the leaf level
 # Each SRAM clock pin gets a branch of its own from the root, as deep as the
-# registers: a tap in the band above the pin, a drop on the way down and a
-# leaf beside the pin. The pin is aimed at the mean arrival of the registers
-# that launch into the macro (queue entries and the table-write register).
-# Two places of the drop and a few sizes are tried, and a choice is judged by
-# its miss plus the delay it adds at the other taps.
+# registers: a tap in the band above the pin, a drop on the way down and the
+# SRAM's clock gate beside the pin as the leaf. The pin, behind the gate, is
+# aimed at the mean arrival of the registers that launch into the macro
+# (queue entries, table-write register and clear sweep). Two places of the
+# drop and a few sizes are tried, and a choice is judged by its miss plus the
+# delay it adds at the other taps.
 set sram_tap_sizes {}
 foreach size {8 10 12 12f 16f} {
   lappend sram_tap_sizes BUFx${size}_ASAP7_75t_$clock_vt
@@ -371,14 +381,15 @@ set drop_sizes {}
 foreach size {4f 6f 8 12f 16f 24} {
   lappend drop_sizes BUFx${size}_ASAP7_75t_$clock_vt
 }
-set sram_leaf_sizes {}
-foreach size {6f 8 12f 16f 24} {
-  lappend sram_leaf_sizes BUFx${size}_ASAP7_75t_$clock_vt
+set sram_gate_sizes {}
+foreach size {1 2 3 4 5 6p67DC 8DC} {
+  lappend sram_gate_sizes ICGx${size}_ASAP7_75t_$clock_vt
 }
 set tap_y [mean [lmap tap $taps {lindex [centre_of [list [output_of $tap]]] 1}]]
 set report [open $reports/cts_sram_clocks.rpt w]
 puts $report [format "%-36s %-20s %-20s %-20s %8s %8s %7s %6s" sram tap drop leaf arrival launch added slew]
-foreach pin $sram_clocks {
+foreach entry $sram_gates {
+  lassign $entry leaf pin
   set sram [$pin getInst]
   set launch {}
   foreach start [get_fanin -to [get_pins -of_objects [get_cells [string map {\\ ""} [$sram getName]]] -filter "direction == input"] -startpoints_only] {
@@ -396,13 +407,13 @@ foreach pin $sram_clocks {
   lassign [centre_of [list $pin]] pin_x pin_y
   set box  [$sram getBBox]
   set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set leaf [clock_cell [lindex $sram_leaf_sizes 0] ${name}_clock_leaf [expr {$pin_x + $side * [ord::microns_to_dbu 2.0]}] $pin_y]
-  $pin connect [[output_of $leaf] getNet]
+  $leaf swapMaster [$db findMaster [lindex $sram_gate_sizes 0]]
+  place_at $leaf [expr {$pin_x + $side * [ord::microns_to_dbu 2.0]}] $pin_y
   set tap  [clock_cell [lindex $sram_tap_sizes 0] ${name}_clock_tap $pin_x $tap_y]
   [$tap findITerm A] connect $trunk_net
   set drop [clock_cell [lindex $drop_sizes 0] ${name}_clock_drop $pin_x $pin_y]
   [$drop findITerm A] connect [[output_of $tap] getNet]
-  [$leaf findITerm A] connect [[output_of $drop] getNet]
+  [$leaf findITerm CLK] connect [[output_of $drop] getNet]
 
   set best ""
   foreach share {0.3 0.5} {
@@ -412,12 +423,12 @@ foreach pin $sram_clocks {
       $tap swapMaster [$db findMaster $tap_size]
       foreach drop_size $drop_sizes {
         $drop swapMaster [$db findMaster $drop_size]
-        foreach leaf_size $sram_leaf_sizes {
+        foreach leaf_size $sram_gate_sizes {
           $leaf swapMaster [$db findMaster $leaf_size]
           set arrival [get_property [timer_pin $pin] arrival_max_rise]
           set after [lmap other $taps {get_property [timer_pin [$other findITerm A]] arrival_max_rise}]
           set added [tcl::mathfunc::max {*}[lmap old $before new $after {expr {$new - $old}}]]
-          set slew [tcl::mathfunc::max {*}[lmap iterm [list [$tap findITerm A] [$drop findITerm A] [$leaf findITerm A] [output_of $leaf] $pin] {
+          set slew [tcl::mathfunc::max {*}[lmap iterm [list [$tap findITerm A] [$drop findITerm A] [$leaf findITerm CLK] [output_of $leaf] $pin] {
             get_property [timer_pin $iterm] slew_max
           }]]
           set cost [expr {abs($arrival - $aim) + $added}]

@@ -16,3 +16,11 @@ set scan_chains {
 
 # Flops that stay off the chains (instance name patterns)
 set scan_excluded {}
+
+# Leaf trim
+# The top's branches are balanced to the bank's latest register, so after
+# routing each leaf is held to release 1.2's latest register arrival at SS
+# and FF (147.65 and 98.96 ps, read alike from its routed views), less
+# 0.35 ps (leaf_trim.tcl). The finish starts from that ECO.
+set leaf_goal   {SS 147.3 FF 98.6}
+set finish_from 7_trim
