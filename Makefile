@@ -35,13 +35,16 @@ ci:
 	  floorplan      "$(MAKE) check-floorplan" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \
-	  xcheck         "$(MAKE) xcheck"
+	  xcheck         "$(MAKE) xcheck" \
+	  sram-gate      "$(MAKE) sram-gate-test sram-gate-test-open" \
+	  power-window   "$(MAKE) power-window"
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/insertion.mk
 -include flow/hold_cells.mk
 -include flow/trunk_picture.mk
+-include flow/power.mk
 
 # The top as shipped, for the checks below
 SHIPPED_TOP_DIR ?= $(TOP_DIR)

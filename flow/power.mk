@@ -1,0 +1,48 @@
+# =============================================================================
+# power.mk : power breakdown by group and the power check
+# =============================================================================
+
+.PHONY: power-breakdown check-power check-power-faults
+
+PYTHON_EXE ?= python3
+
+# Runs read
+# The sign-off command's power and IR runs of both levels, with the final
+# DEFs that they were made from. A baseline's folders can be named instead.
+POWER_BANK_RUN    ?= $(BUILD)/signoff/$(BANK)
+POWER_TOP_RUN     ?= $(BUILD)/signoff/$(TOP)
+POWER_BANK_DEF    ?= $(BUILD)/$(BANK)/6_final.def
+POWER_TOP_DEF     ?= $(BUILD)/$(TOP)/6_final.def
+POWER_BANK_CONFIG ?= signoff/$(BANK).toml
+POWER_DIR         ?= $(BUILD)/power
+POWER_REPORT      ?= $(POWER_DIR)/power_breakdown.txt
+
+# Limits, mW, without the IR allowance
+# The first four stand at 1e9 until the release's figures set them.
+POWER_BANK_MAX      ?= 1e9
+POWER_TOP_OWN_MAX   ?= 1e9
+POWER_DIE_MAX       ?= 1e9
+POWER_TOP_CLOCK_MAX ?= 1e9
+POWER_SRAM_DIE_MAX  ?= 60
+POWER_SRAM_IR_MIN   ?= 3.5
+
+POWER_CHECK_ARGS = --bank-run $(POWER_BANK_RUN) --top-run $(POWER_TOP_RUN) --top-def $(POWER_TOP_DEF) \
+  --bank-config $(POWER_BANK_CONFIG) \
+  --bank-max $(POWER_BANK_MAX) --top-own-max $(POWER_TOP_OWN_MAX) --die-max $(POWER_DIE_MAX) \
+  --sram-die-max $(POWER_SRAM_DIE_MAX) --top-clock-max $(POWER_TOP_CLOCK_MAX) --sram-ir-min $(POWER_SRAM_IR_MIN)
+
+# Breakdown of both levels
+power-breakdown: scripts/power_breakdown.py scripts/clock_power.py scripts/check_clock_insertion.py
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(PYTHON_EXE) scripts/power_breakdown.py --bank-run $(POWER_BANK_RUN) --top-run $(POWER_TOP_RUN) \
+	  --bank-def $(POWER_BANK_DEF) --top-def $(POWER_TOP_DEF) --out $(POWER_REPORT)
+
+# Workload power and the SRAMs' load in the IR analysis
+check-power: scripts/check_power.py scripts/power_breakdown.py scripts/clock_power.py scripts/check_clock_insertion.py
+	@$(PYTHON_EXE) scripts/check_power.py $(POWER_CHECK_ARGS)
+
+# The check on doctored copies of the same inputs
+# Each fault must make the check fail with a line of its own, beyond those
+# that the untouched inputs give.
+check-power-faults: scripts/check_power_faults.py scripts/check_power.py scripts/power_breakdown.py
+	@$(PYTHON_EXE) scripts/check_power_faults.py --dir $(POWER_DIR)/faults $(POWER_CHECK_ARGS)
