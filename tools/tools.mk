@@ -30,3 +30,4 @@ $(BUILD)/soria_fh/1_synth.v: tools/synth.tcl $(TOP_RTL) $(wildcard constraints/s
 
 include tools/equiv.mk
 include tools/sim.mk
+include tools/sram_test.mk
