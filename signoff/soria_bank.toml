@@ -26,16 +26,19 @@ model = ["model/fakeram_256x128.sv"]
 
 # Power
 # The bank is fed at its M6 supply pins, where the top's M7 straps land, as
-# the default takes it. Each SRAM must count 3.5 mW at full load. Its Liberty
-# view charges 1.345 pJ on each clock edge whatever the access, which with its
-# leakage gives 3.50 mW per SRAM at 0.8 ns in the workload run, so no macro
-# power is added.
+# the default takes it. Power is taken over the workload's measuring window:
+# its 2,000 core_clk cycles, from the falling edge at 2,609.6 ns to the one at
+# 4,209.6 ns, as the specification (Power and layers) states and make
+# power-window finds from the workload's own run.
+#
+# The IR analysis must count 3.5 mW in each SRAM, its load at full rate.
+# Behind its clock gate an SRAM draws at least 1.90 mW in the window, so each
+# gets an allowance of 1.61 mW, derived in the specification. The top sets
+# none and takes each bank's power, allowance included, from this run.
 [power]
-# The workload's measuring window: its 2,000 core_clk cycles, from the falling
-# edge at 2,609.6 ns to the one at 4,209.6 ns, as the specification (Power)
-# states and make power-window finds from the workload's own run.
 from_ns = 2609.6
 to_ns   = 4209.6
+macro_mw.fakeram_256x128 = 1.61
 
 # Scan
 [[inserted]]
