@@ -116,8 +116,10 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
 
 # Register branches of the trunk
 # A top register belongs to the branch whose first cell moves its clock most
-# when that cell is made a small one. Every branch moves every register a
-# little, through the load on the root's net.
+# when that cell is made a delay cell. Every branch moves every register a
+# little, through the load on the root's net. A small buffer as the probe
+# moved by under 1 ps at FF the registers of a branch that began with a large
+# buffer driving a delay cell.
 set branches {}
 dict for {name driver} $drivers {
   if {![string match u_bank* $name]} {
@@ -133,7 +135,7 @@ set moved_by  {}
 dict for {branch cell} $branches {
   set original [get_full_name [get_lib_cells -of_objects $cell]]
   set before [lmap pin $top_clock_pins {arrival $pin}]
-  replace_cell $cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  replace_cell $cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
   foreach pin $top_clock_pins time $before {
     set name  [get_full_name $pin]
     set moved [expr {abs([arrival $pin] - $time)}]

@@ -16,7 +16,13 @@ INSERTION_TOP_SS     ?= 450
 INSERTION_TOP_FF     ?= 270
 INSERTION_BANK_SS    ?= 200
 
-check-clock-insertion: scripts/check_clock_insertion.py
+# The check waits for the four views, so that it never reads one that is
+# still being written: a reading taken between the slow and the fast view
+# of a rebuilt top once paired the new slow view with the old fast one.
+INSERTION_VIEW_FILES := $(INSERTION_TOP_VIEWS)/$(TOP)_slow.lib $(INSERTION_TOP_VIEWS)/$(TOP)_fast.lib \
+  $(INSERTION_BANK_VIEWS)/$(BANK)_slow.lib $(INSERTION_BANK_VIEWS)/$(BANK)_fast.lib
+
+check-clock-insertion: scripts/check_clock_insertion.py $(INSERTION_VIEW_FILES)
 	@python3 scripts/check_clock_insertion.py --clock core_clk --edge $(INSERTION_EDGE) \
 	  --view $(TOP)  SS $(INSERTION_TOP_VIEWS)/$(TOP)_slow.lib   $(INSERTION_TOP_SS) \
 	  --view $(TOP)  FF $(INSERTION_TOP_VIEWS)/$(TOP)_fast.lib   $(INSERTION_TOP_FF) \

@@ -57,7 +57,10 @@ set trunk_cells {}
 # within the tree's slew aim, about four clock pins per unit of drive, so
 # that no buffer level stands below a gate. Gates are SLVT like the rest of
 # the clock network, whose delay then scales alike from SS to FF on every
-# branch.
+# branch. The placer may leave a gate beside the logic of its enable, far
+# from its registers (a counter's gate stood 340 um from its count), so each
+# gate moves to the centre of its registers and the enable's wire runs long
+# instead of the gated clock's.
 set gate_sizes {4 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL 24 ICGx5_ASAP7_75t_SL}
 set largest_gate ICGx8DC_ASAP7_75t_SL
 set gate_counts {}
@@ -65,8 +68,22 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  incr loads -1
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set loads [llength $xs]
+  if {$loads > 0} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double($loads) - [$master getWidth] / 2.0)}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double($loads) - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+  }
   set chosen $largest_gate
   foreach {limit master} $gate_sizes {
     if {$loads <= $limit} {
