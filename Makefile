@@ -18,8 +18,8 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # Landing checks
 # The function checks of both levels, the bank's flow through placement with
 # its gate, the equivalence of the placed bank with the RTL, the early
-# sign-off of both placed levels, and the project's own floorplan, scan and
-# four-state checks.
+# sign-off of both placed levels, and the project's own floorplan, scan,
+# four-state, SRAM gate and power window checks.
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
@@ -268,10 +268,11 @@ handoff-timing-%: scripts/handoff_timing.tcl
 # Both levels from the RTL to GDS and views, the sign-off command on the
 # bank and then on the top (which needs the bank's passing run), and the
 # project's own checks on the final layouts: flat timing with the boundary
-# skew, targets, clock slew, insertion and power, hold-repair cells,
-# equivalence, floorplan, scan shift on the final netlists and the
-# four-state run. Every step runs, and the summary counts the failures.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# skew, targets, clock slew, insertion, clock power, the power breakdown and
+# power check with the window they are taken over, hold-repair cells,
+# equivalence, floorplan, scan shift on the final netlists, the four-state
+# run and the SRAM gate bench. Every step runs, and the summary counts the
+# failures. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
 
 SIGNOFF_DIR   := $(BUILD)/signoff-all
@@ -288,6 +289,9 @@ signoff: layout
 	  clock-slew     "$(MAKE) check-clock-slew" \
 	  insertion      "$(MAKE) check-clock-insertion" \
 	  clock-power    "$(MAKE) check-clock-power" \
+	  power          "$(MAKE) power-breakdown check-power" \
+	  power-window   "$(MAKE) power-window" \
+	  sram-gate      "$(MAKE) sram-gate-test sram-gate-test-open" \
 	  hold-cells     "$(MAKE) hold-breakdown check-hold-cells" \
 	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \

@@ -18,11 +18,15 @@ POWER_DIR         ?= $(BUILD)/power
 POWER_REPORT      ?= $(POWER_DIR)/power_breakdown.txt
 
 # Limits, mW, without the IR allowance
-# The first four stand at 1e9 until the release's figures set them.
-POWER_BANK_MAX      ?= 1e9
-POWER_TOP_OWN_MAX   ?= 1e9
-POWER_DIE_MAX       ?= 1e9
-POWER_TOP_CLOCK_MAX ?= 1e9
+# Release 1.3's targets against release 1.2's layouts measured in the same
+# window (runs/power_breakdown_1_2.txt): the bank 6.0 mW below its 19.35 mW,
+# the die 48 mW below its 201.93 mW (47.17 mW of the top's own cells and
+# eight banks), the top's own cells no higher, and its clock network at most
+# 80% of its 7.52 mW.
+POWER_BANK_MAX      ?= 13.35
+POWER_TOP_OWN_MAX   ?= 47.17
+POWER_DIE_MAX       ?= 153.93
+POWER_TOP_CLOCK_MAX ?= 6.02
 POWER_SRAM_DIE_MAX  ?= 60
 POWER_SRAM_IR_MIN   ?= 3.5
 
