@@ -8,7 +8,8 @@ failing case could show were reported. Findings R1 to R11 come from the
 first review and S1 to S5 from a second one. Each was settled in the plan or
 in the specification, and each is covered by a test or run. Findings C1 to C4
 come from the review of release 1.2's clock distribution and hold recovery,
-which changed the architecture and was reviewed alike.
+which changed the architecture and was reviewed alike, and findings P1 to P3
+from the review of release 1.3's SRAM clock gating and power recovery.
 
 Testbench runs are named by their plusargs (``test=NAME``). The top-level
 testbench has twelve runs, ``smoke``, ``categories``, ``ways``,
@@ -255,3 +256,49 @@ the reason for none, and what covers it.
        timing views.
      - Clock arrival table of the integration notes, ``make
        check-clock-insertion``, ``make handoff handoff-timing``
+   * - P1
+     - Sign-off power was averaged over the whole workload run, which also
+       holds the reset, the table clear and load, the drain and the probes.
+       With the SRAM clocks gated, bank 0's ways are enabled on about a third
+       of those cycles, so an IR allowance taken from the plan's 1.81 mW per
+       SRAM would leave each at about 2.93 mW in the IR analysis, 84% of the
+       required load, and the power targets would be met on a run two thirds
+       idle.
+     - high
+     - Both sign-off configurations take power over the workload's 2,000-cycle
+       measuring window (2,609.6 to 4,209.6 ns), found by a probe bound into
+       the workload bench and stated in the specification. Release 1.2's
+       layouts were measured again in that window as the baseline. The bank's
+       allowance is derived from the window's SRAM figure, and the project's
+       power check fails where any SRAM counts under 3.5 mW in the IR's power.
+     - ``make power-window`` (fails on a window moved by one cycle), ``make
+       power-breakdown`` of release 1.2 and 1.3 in the window, the SRAM rows
+       of ``make check-power``, ``make check-power-faults`` (an SRAM at
+       3.4 mW in the IR's power among its faults)
+   * - P2
+     - The plan had each level add the allowance to every SRAM. At the top
+       the SRAMs lie inside the hardened bank, so a key for the SRAM matches
+       no instance there, and the bank's key would replace the bank's own-run
+       power. The top's IR load would then be about 98 mW instead of about
+       183 mW.
+     - medium
+     - Only the bank's configuration sets the allowance. The top sets none and
+       takes each bank's power, allowance included, from the bank's own run.
+       The die figure without the allowance subtracts 32 allowances.
+     - Sign-off ``ir`` on the top with the banks at full-load power, ``make
+       check-power`` (it fails where the top counts a bank at other than the
+       bank run's power), the die power with and without the allowance in
+       the release record
+   * - P3
+     - The plan held the bank's insertion to at most 200 ps, while the top's
+       branches are balanced to the bank's latest register. A bank at 150 ps
+       meets 200 ps, yet either makes every top branch 4.6 ps later (top
+       insertion 450.7 ps at SS) or widens the boundary skew to about 18.8 ps
+       at SS.
+     - medium
+     - The bank's latest register stays no later than release 1.2's
+       (145.4 ps at SS, 97.7 ps at FF, from the views), and the gated SRAM
+       clock pins are balanced to the registers that launch into them. A leaf
+       trim on the routed bank resizes the leaves whose registers come later.
+     - ``make check-clock-insertion`` (bank views at SS and FF), the leaf
+       trim's reports, ``make flat-timing`` (top insertion and boundary skew)

@@ -74,31 +74,34 @@ block's insertion delay, so that the block's registers are clocked together
 with the chip's own.
 
 The table gives the insertion delay of a rising edge from each clock pin to
-the block's registers in release 1.2, and release 1.1's beside it. The
+the block's registers in release 1.3, and release 1.2's beside it. The
 earliest and latest figures are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables of the timing views of the top that the
-release run REL3 built, at a slew of 20 ps at the pin
-(``make check-clock-insertion``). The mean is the mean arrival at the top's
-registers that ``make flat-timing`` measured on the same layout, which counts
-from the input of the BUFx4 cell that the sign-off constraints place at every
-input; it was not measured at TT. All figures are in ps.
+``max_clock_tree_path`` tables of the timing views of the top that layout run
+Q7 built, at a slew of 20 ps at the pin (``make check-clock-insertion``). The
+mean is the mean arrival at the top's registers that ``make flat-timing``
+measured on the same layout, which counts from the input of the BUFx4 cell
+that the sign-off constraints place at every input; it was not measured at TT.
+All figures are in ps.
 
 ======  ==============================  ==============================  ======================
-Corner  ``core_clk``, release 1.2       ``core_clk``, release 1.1       ``fab_clk``, 1.2
+Corner  ``core_clk``, release 1.3       ``core_clk``, release 1.2       ``fab_clk``, 1.3
 ------  ------------------------------  ------------------------------  ----------------------
 \       earliest   latest     mean      earliest   latest     mean      earliest   latest
 ======  =========  =========  =========  =========  =========  =========  =========  =========
-SS      407.8      446.1      430.2      568.6      624.5      624.1      107.3      119.7
-TT      328.4      361.2      n/a        421.4      462.2      457.6      87.8       97.2
-FF      286.2      317.9      301.1      334.0      373.8      361.5      77.2       85.0
+SS      382.4      418.2      403.0      407.8      446.1      430.2      113.0      125.9
+TT      308.9      338.9      n/a        328.4      361.2      n/a        n/a        n/a
+FF      269.1      296.6      283.2      286.2      317.9      301.1      83.2       94.2
 ======  =========  =========  =========  =========  =========  =========  =========  =========
 
-The chip must therefore advance ``core_clk`` by about 178 ps less at SS, 101 ps
-less at TT and 56 ps less at FF than for release 1.1, and ``fab_clk`` by
-about 160 ps less at SS (release 1.1: 261.5 to 279.2 ps at SS, 146.9 to
-156.1 ps at FF). A chip that kept release 1.1's advance would clock the
-block's registers that much early, which breaks hold at the strategy block on
-``evB``. The views carry the new figures.
+The chip must therefore advance ``core_clk`` by about 27 ps less at SS, 22 ps
+less at TT and 18 ps less at FF than for release 1.2, and ``fab_clk`` by
+about 6 ps more at SS and 9 ps more at FF (release 1.2: 107.3 to 119.7 ps at
+SS, 77.2 to 85.0 ps at FF). The top's RTL and trunk are release 1.2's, and the
+change comes from the rebuilt top's trees below the taps and the clock trim
+on the new bank. A chip that kept release 1.2's advance would clock the
+block's registers that much early. The views carry the new figures. Release
+1.2's own figures against release 1.1's are in that release's notes (commit
+df1a341).
 
 The timing of both levels was signed off with a transition of at most 90 ps
 at every pin of their clock networks, the clock pins included, which every

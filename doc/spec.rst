@@ -235,9 +235,10 @@ period of the capturing clock, 0.8 ns into ``core_clk`` and 2.0 ns into
 no hold check. The ``core_rst_n`` input to its synchronizer is bounded to
 0.8 ns alike.
 
-Clock gating is used throughout. The bank's RTL places 28 gates through
+Clock gating is used throughout. The bank's RTL places 32 gates through
 ``soria_clock_gate``, one for each queue entry and each enabled pipeline,
-read, compare, rescale, event and holding register group. Synthesis adds a gate
+read, compare, rescale, event and holding register group, and one inside each
+SRAM wrapper (below). Synthesis adds a gate
 for every group of eight or more register bits that share an enable, 562 at the
 top and none in the bank. The scan step joins the test enable of every gate to
 ``scan_en``. The clock stage then sizes each gate for the registers that it
@@ -268,9 +269,13 @@ registers, and one runs east to the east strip, where a buffer turns it north
 and south to a tap for the egress registers of each half of the strip. The tree
 builder builds below those taps, with the clock gates as its sinks. Every
 register of the die therefore shares the pin-to-root trunk, 290 um long. The
-trunk, the H-tree, the branches and the taps are SLVT buffers (BUFx24, and
-BUFx12f for the bank drivers), held to M6 and M7 by the router and kept as
-built through repair.
+trunk, the H-tree, the branches and the taps are built of SLVT buffers
+(BUFx24, and BUFx12f for the bank drivers), held to M6 and M7 by the router
+and kept as built through repair. The clock trim after routing (below) then
+chooses the first cell of each register branch and each bank driver among
+SLVT, LVT and RVT buffers, whose steps are finer than the sizes of one
+flavour. Release 1.3's top has an LVT first cell on the west branch and LVT
+or RVT drivers on four banks, the rest SLVT.
 
 The repeater pitch comes from the wire's resistance and the driver at SS. M6
 has 11.9 ohm and 0.176 fF per um, so a 100 um stage carries 1.19 kohm and
@@ -312,13 +317,49 @@ smallest size gets a delay cell on its input. Every cell and net of the tree is
 kept as built through repair.
 
 Each SRAM clock pin gets a branch of its own at the same depth: a tap on the
-root's net level with the others, a drop part way down and a leaf 2 um from the
-pin. Sizes and two places of the drop are tried, and each choice is judged by
-its miss of the mean arrival of the registers that launch into the macro (the
-queue entries and the table-write register) plus the delay that it adds at the
-other taps. The SRAM's view has no internal clock delay, so the pin's arrival,
-with its 25 fF load and wire, is the macro's. No SRAM clock stays on another
-structure.
+root's net level with the others, a drop part way down and, as the leaf, the
+SRAM's clock gate 2 um from the pin. Sizes of the three cells and two places of
+the drop are tried, and each choice is judged by its miss of the mean arrival
+of the registers that launch into the macro (the queue entries, the
+table-write register and the clear sweep), with the gate's own delay counted,
+plus the delay that it adds at the other taps. The SRAM's view has no internal
+clock delay, so the pin's arrival, with its 25 fF load and wire, is the
+macro's. No SRAM clock stays on another structure.
+
+After routing, a leaf trim holds the bank's latest register to release 1.2's.
+The tree stage sizes each leaf on global-route estimates, and once routed a few
+leaves come out several picoseconds later than the rest. On the extracted
+layout each leaf within 6 ps of the goal is tried in every leaf cell at SS and
+at FF, in sessions of their own, and a leaf whose latest register misses the
+goal at either corner takes the cell that meets it at both with a 1 ps margin
+and moves its registers least. Only the resized leaves' nets are routed anew,
+and setup and hold are repaired again. The trim runs twice, because a resized
+leaf's new wires move its registers by up to 2 ps. The goals are release 1.2's
+latest register arrivals read alike, 147.65 ps at SS and 98.96 ps at FF, less
+0.35 ps. Release 1.3's bank, with four leaves resized, reads 145.1 ps at SS and
+97.6 ps at FF from its views, against release 1.2's 145.4 ps and 97.7 ps.
+
+SRAM clock gate
+---------------
+
+The SRAM's view charges its clock energy on every edge, whether or not the
+macro is enabled, and the release 1.2 power breakdown in the workload window
+gave the bank's four SRAM clocks 13.45 mW of its 19.35 mW. Release 1.3
+therefore gates the macro's clock inside ``soria_sram``. A ``soria_clock_gate``
+on the wrapper's clock is enabled by the wrapper's access enable, which is the
+way's write, the clear sweep or the lookup grant, and its test input is
+``scan_en``. ``ce_in`` and ``we_in`` are unchanged and keep their 50 ps setup
+and hold at the macro. On a cycle without an access the macro gets no edge and
+keeps its last read word, which the read registers take only in the cycle
+after a lookup, so nothing that the ports show changes. In ``shift`` the gate
+runs the clock and the macro's enables stay low.
+
+The gate's enable is the lookup grant path itself, timed by the gate's
+clock-gating check against the gate's clock pin, which stands ahead of the
+macro's pin by the gate's delay. Its worst slack in release 1.3's sign-off is
++154.0 ps for setup at SS and +135.5 ps for hold at FF in ``func``, and
++9.35 ns and +135.5 ps in ``shift``, so the enable is not taken a cycle
+earlier.
 
 Scan chains in clock order
 --------------------------
@@ -696,8 +737,46 @@ The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The bank may drop 1.0% from its M6 pins to its cells and
 SRAMs, and the top 2.0% from the bumps to the banks' pins and its own cells. At
 the typical corner (0.70 V) these are 7.0 mV and 14.0 mV. The analysis counts
-3.5 mW for each SRAM at full load (14 mW in each bank, 112 mW in all), because
-the SRAM's Liberty view is typical only, so the drops found are estimates.
+at least 3.5 mW for each SRAM, its load at full rate (14 mW in each bank,
+112 mW in all). The SRAM's Liberty view is typical only, so the drops and the
+SRAM power figures are estimates.
+
+Workload window
+---------------
+
+Power is taken at TT over the workload's measuring window, the 2,000
+``core_clk`` cycles over which the testbench measures the sustained lookup
+rate, and not over the whole run, which also holds the reset, the table clear
+and load, the drain and the probes. The window runs from the falling edge at
+2,609.6 ns to the one at 4,209.6 ns, and both sign-off configurations state it.
+
+The testbench is locked, so the window was found from the workload's own run.
+A probe bound into the testbench (``scripts/power_window.sv``) notes the time
+at which the workload queues its 9,600 records, 2,530.37 ns, and counts the
+same falling edges as the testbench, 100 to the window's start and 2,000 more
+to its end. Over the window it counts the events of all banks, and its rate
+equals the testbench's own lookups-per-1,000-cycles figure (3,998 in the
+simulator, 3,999 in the sign-off command's runs). The table load before the
+window is a fixed sequence of bus transfers, so the window is the same in the
+RTL and netlist runs of either level. ``make power-window`` repeats the run
+and fails where a configuration's window differs from the one found.
+
+Full-load allowance
+-------------------
+
+The SRAM's view charges 1.345 pJ on each edge of its clock, both edges, with
+no condition on ``ce_in``, and 0.129 mW of leakage: 3.49 mW on every cycle at
+1.25 GHz. Behind its clock gate (under Clocks) an SRAM of bank 0 gets a clock
+pulse on the 52.5% of the window's cycles on which it is accessed, and draws
+1.90 mW (way 0 1.92 mW, with its read data's switching). The bank's
+configuration therefore adds 3.5 - 1.90 = 1.60 mW, rounded up to 1.61 mW, to
+each SRAM (``power.macro_mw``), which brings every SRAM to 3.51 mW or more in
+the IR analysis. The sign-off command adds the allowance to the bank's power
+figure as well. The top sets no allowance: its SRAMs lie inside the hardened
+bank, and it takes each bank's power, allowance included, from the bank's own
+run. Workload figures, such as the targets of the release, are the sign-off
+figures less the allowance, 6.44 mW in each bank and 51.52 mW on the die
+(``make check-power``).
 
 
 =======

@@ -62,9 +62,13 @@ L13    scan reorder moves the path to ``scan_out`` only    bank equivalence, RTL
        clock nets named apart from their cells             17.43 mW
 L14    the same, top rebuilt                               the trim predicted 20.1 ps: the east branch came
                                                            12 ps late at FF and 4 ps early at SS
-L16    delay cells of the branches SLVT only; the trim     skew 14.2 ps at SS and 16.8 ps at FF; top
-       takes each bank's best driver into the choice of    insertion 446.1 / 315.4 ps; die hold cells 9,296
-       the branches' cells
+L16    delay cells of the branches SLVT as the clock       skew 14.2 ps at SS and 16.8 ps at FF; top
+       stage places them; the trim takes each bank's best  insertion 446.1 / 315.4 ps as first read (317.9
+       driver into the choice of the branches' cells, and  ps from the finished views, below); die hold
+                                                           cells 9,296
+       chose among SLVT, LVT and RVT cells (it took an
+       RVT BUFx24 for ``west_branch_delay0_buffer`` and
+       an LVT BUFx12f for bank 0's driver)
 =====  ==================================================  ===================================================
 
 2. Trunk against its derivation
@@ -140,7 +144,11 @@ flat setup at SS, hold at FF                +9.6 / +4.7 ps        +10.0 / +9.5 p
 The release run REL3 rebuilt the same layout from commit 8a86eb2 (its final
 DEFs and the top's netlist equal to run L16's line for line), and its figures
 are in the table. Its own fast view of the top read 317.9 ps at FF, where run
-L16's had read 315.4 ps; the other figures are equal.
+L16's record had read 315.4 ps; the other figures are equal. Run V1
+(``v1_fast_view.rst``) found the view to repeat exactly, and L16's reading to
+have been taken while its views were still being written. This record gave
+the branches' cells as SLVT only; that holds for the cells that the clock
+stage places, not for those that the trim resizes.
 
 Two targets are missed. The top's insertion at FF is 317.9 ps against
 270 ps, because the SLVT clock cells lose only 0.71 of their delay from SS to
