@@ -8,11 +8,12 @@ horizontal spine, and it is delivered as a merged GDS, a LEF abstract, a
 final netlist, and Liberty views with parasitics at three corners. Each
 figure below names the run that measured it, as the run log in ``runs/``
 records it, and is replaced when the design is signed off again. The block
-is handed off as release 1.2: both levels built from the RTL at the release
-commit, with the core clock of both levels rebuilt as a designed structure
-(specification, Clocks), which the release run REL3 signed off. The outline,
-the pins and their order are those of release 1.1 (Outline and pins). The
-clock insertion, and so the chip's advance of ``core_clk``, changes (Clocks).
+is handed off as release 1.3: both levels built from the RTL at the release
+commit, with each SRAM's clock gated by its access (specification, Clocks),
+which the release run REL4 signed off. The outline, the pins and their order
+are those of release 1.2 (Outline and pins). The clock insertion, and so the
+chip's advance of ``core_clk``, changes (Clocks), and the power is given in the
+workload's window and at full load (Power).
 
 
 ================
@@ -111,14 +112,14 @@ layouts, in each mode at SS and FF, and fails where one is over the limit.
 Inside the block the top's tree drives the banks' clock pins, and the top's
 sessions of the check include them. The table gives, for each level, the
 clock-pin slew that its timing relies on, the worst slew that the check
-measured in the release run REL3 (the same in both modes) and the
+measured in the release run REL4 (the same in both modes) and the
 ``max_transition`` that the level's Liberty views give its clock pins.
 
 ======  ======================  =====  ==========  ==========  ==========================
 Level   Clock pins              Limit  Worst, SS   Worst, FF   Liberty ``max_transition``
 ======  ======================  =====  ==========  ==========  ==========================
-bank    ``core_clk``            90 ps  43.0 ps     37.9 ps     223 ps
-top     ``core_clk``,           90 ps  77.8 ps     70.9 ps     227 ps (``core_clk``),
+bank    ``core_clk``            90 ps  45.0 ps     39.5 ps     223 ps
+top     ``core_clk``,           90 ps  77.4 ps     72.1 ps     227 ps (``core_clk``),
         ``fab_clk``                                            226 ps (``fab_clk``)
 ======  ======================  =====  ==========  ==========  ==========================
 
@@ -223,25 +224,44 @@ the top's M7 straps join.
 
 The static IR drop limit of 3% per rail is shared between the levels because
 their drops add, 1.0% inside a bank and 2.0% at the top. The analysis counts
-3.5 mW for each SRAM at full load (14 mW in each bank, 112 mW in all). The
-SRAM's Liberty view charges 1.345 pJ on every clock edge whatever the access,
-which with its leakage gives 3.50 mW at 0.8 ns, so no power was added to it.
-That view is typical only, so the power and the drops are estimates. The
-drops are static, taken at the typical corner (0.70 V) on the workload's
-activity with ideal supplies at the feed points, so the drop in the package
-and the bumps comes on top.
+each SRAM at 3.5 mW or more, its load at full rate (14 mW in each bank,
+112 mW in all). Since release 1.3 the SRAM's clock is gated by its access, so
+an SRAM draws about 1.90 mW in the workload, and the bank's sign-off adds
+1.61 mW to each SRAM for the analysis (specification, Power and layers). The
+SRAM's Liberty view is typical only, so the power and the drops are
+estimates. The drops are static, taken at the typical corner (0.70 V) on the
+workload's activity with ideal supplies at the feed points, so the drop in
+the package and the bumps comes on top.
 
-The table gives the drop of each level against its share.
+The table gives the drop of each level against its share, with the banks at
+full load, in release 1.3 and, for comparison, release 1.2.
 
-======  ================  ================  ================  ======================
-Level   Share             ``VDD`` drop      ``VSS`` drop      Run
-======  ================  ================  ================  ======================
-bank    1.0% (7.0 mV)     0.63% (4.44 mV)   0.58% (4.08 mV)   L13, REL3
-top     2.0% (14.0 mV)    1.49% (10.4 mV)   1.44% (10.1 mV)   R13
-======  ================  ================  ================  ======================
+======  ================  ==========================  ==========================  ======================
+Level   Share             ``VDD`` drop, 1.3           ``VDD`` drop, 1.2           Run
+======  ================  ==========================  ==========================  ======================
+bank    1.0% (7.0 mV)     0.48% (3.38 mV)             0.63% (4.44 mV)             R16, REL4
+top     2.0% (14.0 mV)    1.46% (10.25 mV)            1.49% (10.4 mV)             R15, REL4
+======  ================  ==========================  ==========================  ======================
 
-The workload draws 17.43 mW in each bank (runs L13 and REL3) and 183.25 mW
-in the whole block with its eight banks (run R13), at the typical corner.
+Power is given at the typical corner over the workload's 2,000-cycle measuring
+window (2,609.6 to 4,209.6 ns of the workload run), where the lookups run at
+their sustained rate. The table gives the workload figures and the full-load
+figures that the IR analysis used, with release 1.2's layouts measured in the
+same window (run W1).
+
+===================================  ================  ================  ==================
+Figure, TT, mW                       1.3, workload     1.3, full load    1.2, workload
+===================================  ================  ================  ==================
+each bank                            12.76             19.20             19.35
+SRAMs of each bank                   7.62              14.06             14.08
+top's own cells                      46.36             46.36             47.17
+whole block (top and 8 banks)        148.43            199.95            201.93
+===================================  ================  ================  ==================
+
+The workload figures come from ``make check-power`` on the sign-off runs R15
+and R16, the full-load figures are those runs' own. Over the whole workload
+run, as release 1.2 was first measured, release 1.2 drew 17.43 mW in each bank
+and 183.25 mW in all.
 
 
 ============
@@ -312,12 +332,14 @@ The hand-off package holds the same files. A fresh session that times the
 top from the package alone, with its own SDC, one corner a session, agrees
 with sign-off within 0.1 ps, because the package's SPEF is sign-off's
 extraction and its reference pins lie at the mean (Constraints). The table
-gives the top's worst slacks in ps, on release 1.2 and, for comparison, on
-releases 1.1 (the ECO top) and 1.0.
+gives the top's worst slacks in ps, on release 1.3 and, for comparison, on
+releases 1.2, 1.1 (the ECO top) and 1.0.
 
 =================  ===============  ===============  ===============
 Figure             Sign-off         Flat             Package
 =================  ===============  ===============  ===============
+Setup at SS, 1.3   +15.2 (R15)      +15.9 (REL4)     +15.1 (REL4)
+Hold at FF, 1.3    +10.9 (R15)      +9.4 (REL4)      +9.9 (REL4)
 Setup at SS, 1.2   +10.2 (R13)      +10.0 (REL3)     +10.3 (REL3)
 Hold at FF, 1.2    +10.1 (R13)      +9.5 (REL3)      +10.1 (REL3)
 Setup at SS, 1.1   +9.8 (R12)       +9.6 (F6)        +9.9 (H4)
@@ -326,14 +348,13 @@ Setup at SS, 1.0   +9.7 (R11)       +9.5 (F5)        +9.8 (H3)
 Hold at FF, 1.0    +4.8 (R11)       +5.7 (F5)        +4.7 (H3)
 =================  ===============  ===============  ===============
 
-Inside the banks the flat timing of release 1.2 reads +9.5 ps of hold at FF,
-and the bank's own sign-off (runs L13 and REL3) reads +32.9 ps of setup at
-SS and +5.1 ps of hold at FF. The bank's port registers and the top's
-registers on the same paths are clocked within 14.2 ps of each other at SS
-and 16.8 ps at FF (run REL3), against the 15 ps of the specification
-(Budgets, Clock budget), which the figure at FF misses by 1.8 ps. The bank's
-hold budgets assume 15 ps; flat hold, which reads both levels together, is
-met in every placement at both corners.
+Inside the banks the flat timing of release 1.3 reads +9.4 ps of hold at FF,
+and the bank's own sign-off (runs R16 and REL4) reads +33.1 ps of setup at
+SS and +6.1 ps of hold at FF. The bank's port registers and the top's
+registers on the same paths are clocked within 13.8 ps of each other at SS
+and 14.9 ps at FF (run REL4), within the 15 ps of the specification (Budgets,
+Clock budget), which release 1.2 missed by 1.8 ps at FF. Flat hold, which
+reads both levels together, is met in every placement at both corners.
 
 
 ===========
@@ -472,7 +493,7 @@ estimated on the signed-off layout, with the run that reported it.
    * - IR drop
      - Static only, with ideal supplies at the feed points. Dynamic drop
        and electromigration were not analysed.
-     - L13 and R13, release 1.2
+     - R16, R15 and REL4, release 1.3
    * - DRC
      - The kit's deck ran on 392 of the top's 1,960 windows (run R11) and on
        36 of the bank's 156 windows (run R10). Four further draws of the bank
@@ -485,17 +506,18 @@ estimated on the signed-off layout, with the run that reported it.
        removed (fillers included). Markers
        in rules that the stock blocks break too were not judged, 280,963 of
        them at the top and 15,517 in the bank (280,973 on the release 1.1
-       top in REL2). On release 1.2 the deck ran its own draw of 392 of the
-       top's windows (run R13) and of the bank's (runs L13 and REL3) and
-       passed, and no further draws were made. The kit has no antenna
+       top in REL2). On releases 1.2 and 1.3 the deck ran its own draw of
+       392 of the top's windows (runs R13, R15 and REL4) and of the bank's
+       (runs L13, REL3, R16 and REL4) and passed, and no further draws were
+       made. The kit has no antenna
        rules, so antennas were not checked.
      - R11 and R10, commit 55fc010; REL2 and D1, commit 511ea82; L13, R13
-       and REL3, release 1.2
+       and REL3, release 1.2; R15, R16 and REL4, release 1.3
    * - LVS
      - ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
        the cells' pins, no device was extracted, and the banks were traced
        to their pins at the top.
-     - R11, commit 55fc010; R13, release 1.2
+     - R11, commit 55fc010; R13, release 1.2; R15 and REL4, release 1.3
    * - SRAM layout
      - The GDS holds the SRAMs as empty cells, taken as their LEF pins. The
        chip's merge must supply their layout.
@@ -504,29 +526,33 @@ estimated on the signed-off layout, with the run that reported it.
      - One set of RC rules serves the slow and the fast corner.
      - R11, commit 55fc010
    * - Timing margins
-     - On release 1.2 the top's thinnest margins are setup at SS from the
-       crossbar's launch registers of lane 3 to the request pins of bank 3
-       (+10.2 ps) and hold at FF (+10.1 ps). In release 1.0 the thinnest
-       hold was from ``rx0_data`` to the head registers of ingress lane 0.
-     - R11, commit 55fc010; R13, release 1.2
+     - On release 1.3 the top's thinnest margins are setup at SS (+15.2 ps)
+       and hold at FF (+10.9 ps); flat, setup at SS runs from bank 0's event
+       register to the egress data registers (+15.9 ps). On release 1.2 they
+       were setup at SS from the crossbar's launch registers of lane 3 to the
+       request pins of bank 3 (+10.2 ps) and hold at FF (+10.1 ps).
+     - R11, commit 55fc010; R13, release 1.2; R15 and REL4, release 1.3
    * - Flat timing
      - Sign-off times the top with the banks as their Liberty views. Flat
        timing of both levels ran at SS and FF in both modes, not at TT. The
        package's fresh session timed both levels in both modes at SS and FF,
        not at TT.
-     - F5 and H3, commit 55fc010; REL3, release 1.2
+     - F5 and H3, commit 55fc010; REL3, release 1.2; REL4, release 1.3
    * - Power
      - The activity comes from a run without cell delays, so glitch power is
-       left out.
-     - R11, commit 55fc010
+       left out. Since release 1.3 it is counted over the workload's
+       measuring window only, and the bank's figure includes the SRAMs'
+       full-load allowance of 1.61 mW each.
+     - R11, commit 55fc010; R15, R16 and REL4, release 1.3
    * - Equivalence
      - Netlists were compared with ``scan_en`` and ``test_mode`` low, without
        the scan outputs, which the scan shift simulation through every chain
        covers. In the sign-off command's RTL comparison 44 of 28,479 points
        (the hash registers of the ingress lanes) rest on 20,000 random cycles
        rather than a proof. ``make equiv-top-final`` proves all 44 on the
-       final netlist, and did so on release 1.2.
-     - R11 and E1, commit 55fc010; R13 and REL3, release 1.2
+       final netlist, and did so on releases 1.2 and 1.3.
+     - R11 and E1, commit 55fc010; R13 and REL3, release 1.2; REL4,
+       release 1.3
    * - Clock crossings
      - The ``shift`` mode was not searched. The entries for ``core_rst_n``
        and ``scan_in`` stand with a written reason and were not verified.

@@ -943,4 +943,5 @@ present synthesis (1_synth.results.txt)            7,882       23,367      86,42
 placed (place_summary.rpt, commit 55fc010)         9,918       37,528      116,872
 routed (final_summary.rpt, commit 55fc010)         12,894      51,122      154,274
 routed, release 1.2 (run L16, commit 8a86eb2)      10,937      47,990      135,486
+routed, release 1.3 (run Q7, commit deb1b31)       11,116      47,216      136,144
 =================================================  ==========  ==========  ==========

@@ -68,13 +68,30 @@ L13    e9827ef*    bank   sign-off        +32.9   0         +5.1   0         0  
 L16    8a86eb2     both   flat timing     +10.0   0         +9.5   0         n/a    n/a         skew 16.8 ps, :doc:`t3_clock_trunk`
 R13    8a86eb2     top    sign-off        +10.2   0         +10.1  0         0      6,110       SIGNOFF PASS, :doc:`rel3_release`
 REL3   df1a341     both   release         +10.2   0         +10.1  0         0      6,110       :doc:`rel3_release`
+W1     8a86eb2     both   power, window   n/a     n/a       n/a    n/a       n/a    n/a         :doc:`p2_power_recovery`
+L17    f044b98*    bank   views           n/a     n/a       n/a    0         n/a    n/a         SRAM gate, :doc:`p2_power_recovery`
+L18    f044b98+    bank   leaf trim       +28.4   0         +4.9   0         n/a    n/a         one round, :doc:`p2_power_recovery`
+L19    f044b98     bank   leaf trim       +28.4   0         +4.9   0         n/a    n/a         two rounds, :doc:`p2_power_recovery`
+Q1     9fc47cd+    top    flat timing     +10.3   0         +4.0   0         n/a    n/a         skew 17.0 ps, :doc:`p2_power_recovery`
+Q2     9fc47cd+    top    flat timing     +9.5    0         +3.8   0         n/a    n/a         skew 15.0 ps, :doc:`p2_power_recovery`
+Q3     9fc47cd+    top    flat timing     -10.9   -11.1     +3.7   0         n/a    n/a         :doc:`p2_power_recovery`
+Q4     719a33e+    top    flat timing     +14.2   0         +9.4   0         n/a    n/a         skew 25.4 ps, :doc:`p2_power_recovery`
+Q5     719a33e+    top    flat timing     +22.5   0         +9.4   0         n/a    n/a         skew 16.0 ps, :doc:`p2_power_recovery`
+Q6     719a33e+    top    flat timing     +10.7   0         +7.3   0         n/a    n/a         skew 15.2 ps, :doc:`p2_power_recovery`
+Q7     719a33e     top    flat timing     +15.9   0         +9.4   0         n/a    n/a         skew 14.9 ps, shipped
+V1     8a86eb2     top    timing view     n/a     n/a       n/a    n/a       n/a    n/a         :doc:`v1_fast_view`
+R14    e894492     bank   sign-off        +33.1   0         +6.1   0         0      2,169       SIGNOFF PASS, :doc:`p2_power_recovery`
+R15    719a33e     top    sign-off        +15.2   0         +10.9  0         0      6,058       FAIL on levels only, :doc:`rel4_release`
+R16    daec583     bank   sign-off        +33.1   0         +6.1   0         0      2,169       SIGNOFF PASS, :doc:`rel4_release`
+REL4   deb1b31     both   release         +15.2   0         +10.9  0         0      6,058       :doc:`rel4_release`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
 the placer's design area (cells, taps and macros) at placement. A commit
 marked with an asterisk was made after the run, from the working state that
 the run read, as the layout runs of release 1.2 tried each change before it
-was committed. DRC counts the
+was committed. A commit marked with a plus is the base of a trial whose RTL
+was never committed; its change is kept as a patch beside its record. DRC counts the
 router's markers; the kit's KLayout deck found no marker beyond the stock
 blocks' in R1.
 

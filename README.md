@@ -10,20 +10,18 @@ the ways, rescales the price and emits a 112-bit series event on its own lane
 at the east edge, 10 cycles after the record was taken, from every bank. Table
 writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
-![Routed top level (layout run L16, commit 8a86eb2, rebuilt in release run REL3): eight banks around the spine](runs/soria_fh_final_small.png)
+![Routed top level (layout run Q7, release 1.3): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: release 1.2 rebuilds the core clock of both levels as a designed
-structure and recovers hold padding. Both levels give SIGNOFF PASS (runs L13
-and R13, and the release run REL3), and four targets of the release stay
-open** (`tb/pending`, the one list of open items that the sign-off command
-reads while the bench is locked): the top's clock insertion at FF (317.9 ps
-against 270 ps), the boundary skew at FF (16.8 ps against 15 ps), the top's
-clock network power (7.52 mW against 6.0 mW) and the bank's power (17.43 mW
-against release 1.1's 17.34 mW). Release 1.1's `LANE_STALLED` change
-(interface specification, Counters and Revisions) is now part of the RTL,
-model and bench, and the top is built from the RTL again. Each figure names
-the run that made it, recorded in `runs/`. Known weaknesses are listed at
-the end.
+**Status: release 1.3 gates each SRAM's clock by its access, takes power over
+the workload's measuring window and judges the IR drop with every SRAM at its
+full load. Both levels give SIGNOFF PASS under the release bars (release run
+REL4), and three targets stay open** (`tb/pending`, the one list of open items
+that the sign-off command reads while the bench is locked): the top's clock
+insertion at FF (296.6 ps against 270 ps), the top's clock network power
+(7.23 mW against 6.02 mW) and the SRAM power of the die (60.95 mW against
+60 mW). Release 1.2's boundary skew at FF now meets its 15 ps, and its bank
+power item is superseded by the window figures. Each figure names the run
+that made it, recorded in `runs/`. Known weaknesses are listed at the end.
 
 Each release is rebuilt from its own commit, in a clean clone with the locked
 limits beside it, by `make signoff` (add `SIGNOFF_FLAGS=--release` for the
@@ -34,6 +32,66 @@ release bars) and then `make handoff handoff-timing`:
 | 1.0 | a056646 | both levels from the RTL |
 | 1.1 | 511ea82 | both levels of release 1.0, then the ECO on the top (`flow/eco1/`, `eco/lane_stalled.patch`) |
 | 1.2 | df1a341 | both levels from the RTL, with the designed clock trees |
+| 1.3 | deb1b31 | both levels from the RTL, with the SRAM clock gates and the bank's leaf trim |
+
+## Release 1.3
+
+Release 1.3 is commit deb1b31, which holds everything that `make signoff`
+builds and the figures of both levels recorded in `runs/signoff.csv` by their
+own sign-off runs (R16 for the bank, R15 for the top). In a clean clone beside
+the locked limits, `make layout` rebuilt both levels from the RTL, equal line
+for line to layout run Q7, and `make signoff SIGNOFF_FLAGS=--release` then
+gave SIGNOFF PASS on both levels under the release bars, with the project's checks `13 passed, 3 failed` (the
+three open items), and `make handoff handoff-timing` passed (run REL4,
+`runs/rel4_release.rst`, verdicts in `runs/release_1.3_verdicts.txt`).
+
+Each SRAM wrapper gates the macro's clock with the way's access (write, clear
+sweep or lookup grant), since the SRAM's view charges its clock energy on
+every edge whatever the access (specification, Clocks, SRAM clock gate). The
+sign-off power of both levels is taken over the workload's 2,000-cycle
+measuring window, 2,609.6 to 4,209.6 ns, which a probe bound into the locked
+bench finds (`make power-window`), and the bank adds 1.61 mW to each SRAM so
+that every SRAM counts 3.51 mW or more in the IR analysis (specification,
+Power and layers). `make power-breakdown` breaks both levels down by group
+(`runs/power_breakdown_1_2.txt` for the baseline, `runs/power_breakdown_1_3.txt`
+for the release), and `make check-power` gives the workload figures without
+the allowance and fails above the targets or where an SRAM counts under
+3.5 mW in the IR's power. A leaf trim on the routed bank holds its latest
+register to release 1.2's, because the top's branches are balanced to it.
+The table gives each target, release 1.2's figure in the same window, the
+shipped figure and the run that measured it. Power figures are at TT in the
+window, without the allowance.
+
+| Figure | Target | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|
+| SRAM power, die | <= 60 mW | 112.6 mW | **60.95** mW | `make check-power` (R15, R16, REL4) |
+| Bank power | <= 13.35 mW (6.0 lower) | 19.35 mW | 12.76 mW | `make check-power` (R16, REL4) |
+| Die power | <= 153.93 mW (48 lower) | 201.93 mW | 148.43 mW | `make check-power` (R15, R16, REL4) |
+| Top clock network | <= 6.02 mW (80%) | 7.52 mW | **7.23** mW | `make check-power`, `make check-clock-power` (R15, REL4) |
+| Top's own cells | no higher | 47.17 mW | 46.36 mW | `make check-power` (R15, REL4) |
+| Every SRAM in the IR analysis | >= 3.5 mW | 3.49 mW (whole run) | 3.51 mW | `make check-power` (R16, REL4) |
+| Static IR drop, bank / top | <= 1.0 / 2.0% | 0.63 / 1.49% | 0.48 / 1.46% | sign-off `ir` (R16, R15, REL4) |
+| Bank register insertion, SS / FF | <= 145.4 / 97.7 ps | 145.4 / 97.7 ps | 145.1 / 97.6 ps | `make check-clock-insertion` (REL4) |
+| Top insertion, SS / FF | <= 450 / 270 ps | 446.1 / 317.9 ps | 418.2 / **296.6** ps | `make check-clock-insertion` (REL4) |
+| Boundary skew, SS / FF | <= 15 ps | 14.2 / 16.8 ps | 13.8 / 14.9 ps | `make flat-timing` (REL4) |
+| Hold-repair cells, die (SRAM-input pads) | <= 13,000 | 9,296 (440) | 9,800 (248) | `make check-hold-cells` (REL4) |
+| SLVT share, bank / top | <= 28% | 3.0 / 18.8% | 2.7 / 18.6% | `make check-targets` (REL4) |
+| Setup at SS / hold at FF, bank | slack >= 0 | +32.9 / +5.1 ps | +33.1 / +6.1 ps | sign-off (R16, REL4) |
+| Setup at SS / hold at FF, top | slack >= 0 | +10.2 / +10.1 ps | +15.2 / +10.9 ps | sign-off (R15, REL4) |
+| Flat setup at SS / hold at FF | slack >= 0 | +10.0 / +9.5 ps | +15.9 / +9.4 ps | `make flat-timing` (REL4) |
+| Clock-pin slew, bank / top, SS | <= 90 ps | 43.0 / 77.8 ps | 45.0 / 77.4 ps | `make check-clock-slew` (REL4) |
+
+Figures in bold miss their target and stand in `tb/pending` with their cause.
+Bank 0's ways are accessed on 52.5% of the window's cycles, not the plan's
+50%, and the die counts eight times bank 0, so the SRAMs of the die land
+0.95 mW over 60 mW. Gating the top's event counters and egress data took its
+clock network to 6.26 mW, but no build of it on release 1.3's bank held the
+boundary skew, and the top ships with release 1.2's RTL (seven runs in
+`runs/p2_power_recovery.rst`). Function, latency, outline, pins and pin order
+are release 1.2's, and the hand-off LEF pins are equal to release 1.2's
+(`make compare-lef-pins`, 933 and 1,747 pins). The chip must advance
+`core_clk` by about 27 ps less at SS and 18 ps less at FF than for release
+1.2 (integration notes, Clocks).
 
 ## Release 1.2
 
@@ -126,27 +184,27 @@ runs the project's checks on it.
 ## Targets and results
 
 The table gives each target of the requirements, the figure measured on
-release 1.2 (the layouts of run L16, rebuilt in the release run REL3, and
-the sign-off runs L13, R13 and REL3), and the run that measured it (see the
-run log in `runs/`).
+release 1.3 (the layouts of run Q7, rebuilt in the release run REL4, and the
+sign-off runs R15, R16 and REL4), and the run that measured it (see the run
+log in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +32.9 ps; top +10.2 ps; flat +10.0 ps | sign-off L13, R13, REL3; `make flat-timing` (REL3) |
-| Hold at SS and FF | slack >= 0 | bank +5.1 ps; top +10.1 ps; flat +9.5 ps | sign-off L13, R13, REL3; `make flat-timing` (REL3) |
-| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R13) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 0.8 ns, slack >= 0 | bank +33.1 ps; top +15.2 ps; flat +15.9 ps | sign-off R16, R15, REL4; `make flat-timing` (REL4) |
+| Hold at SS and FF | slack >= 0 | bank +6.1 ps; top +10.9 ps; flat +9.4 ps | sign-off R16, R15, REL4; `make flat-timing` (REL4) |
+| Uncontended latency, every bank | <= 18 cycles, identical | 10 cycles, spread 0 | testbench `workload` (R15) |
 | Sustained lookups, uniform keys | >= 2 per cycle | 3.999 per cycle | testbench `workload` |
 | Lookups on distinct banks | 4 per cycle | 4.00 per cycle | testbench `distinct` |
-| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` (REL3) |
-| Partition utilization | 54% | 54.1% at floorplan, 54.5% routed | `make check-targets` (REL3) |
-| Channels between banks | <= 10 um | 9.936 um | `make check-targets` (REL3) |
+| Die aspect | 1.6 | 1.6000 (557.28 x 348.30 um) | `make check-targets` (REL4) |
+| Partition utilization | 54% | 54.1% at floorplan, 54.6% routed | `make check-targets` (REL4) |
+| Channels between banks | <= 10 um | 9.936 um | `make check-targets` (REL4) |
 | Layers | bank M1-M6, top to M7, M8/M9 power | bank M2-M6, top M2-M7 | sign-off `routing` |
-| SLVT share | <= 28% per level | bank 3.0% (325 of 10,937), top 18.8% (9,021 of 47,990) | `make check-targets` (REL3) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.63%; top 1.49% | sign-off `ir` (L13, R13) |
-| Boundary registers across levels | within 15 ps | 14.2 ps at SS, **16.8 ps at FF** | `make flat-timing` (REL3) |
-| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,497 and 194,101 um2 | sign-off `goals` (L13, R13) |
-| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 43.0 ps, top 77.8 ps at SS | `make check-clock-slew` (REL3); sign-off `clocks` (L13, R13) |
-| Scan | 37 chains at the top | 37 chains flushed, 0 of 30,832 bits wrong | `make scan-sim-top-final` (REL3) |
+| SLVT share | <= 28% per level | bank 2.7% (304 of 11,116), top 18.6% (8,773 of 47,216) | `make check-targets` (REL4) |
+| Static IR drop, every SRAM at 3.5 mW or more | 1.0% bank, 2.0% top | bank 0.48%; top 1.46% | sign-off `ir` (R16, R15, REL4) |
+| Boundary registers across levels | within 15 ps | 13.8 ps at SS, 14.9 ps at FF | `make flat-timing` (REL4) |
+| Die area, bank and top | <= 14,500 and 194,200 um2 | 14,497 and 194,101 um2 | sign-off `goals` (R16, R15) |
+| Clock-pin slew | <= 90 ps (SDC), 60 ps at TT (sign-off) | bank 45.0 ps, top 77.4 ps at SS | `make check-clock-slew` (REL4); sign-off `clocks` (R16, R15) |
+| Scan | 37 chains at the top | 37 chains flushed through both final netlists | `make scan-sim-top-final` (REL4) |
 
 ## Build and test
 
@@ -154,14 +212,16 @@ The test command is `make ci`. It runs the sign-off command's function checks
 on both levels (lock, design, testbench, coverage, mutants), the bank's flow
 through placement with its gate, the equivalence of the placed bank with the
 RTL, the early sign-off of both placed levels, and the project's own
-floorplan, scan and four-state checks. It ends with a line `checks: N passed,
-M failed`.
+floorplan, scan and four-state checks, the SRAM gate bench with its
+held-open wrapper and the workload window check. It ends with a line
+`checks: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS and timing views,
 runs the sign-off command on the bank and then on the top, and then the
 project's own checks on the final layouts: the flat timing across both
 levels with the boundary skew, the target checks, the clock-slew, clock
-insertion and clock power checks, the hold-repair cell count, the
+insertion and clock power checks, the power breakdown and power check with
+the workload window, the SRAM gate bench, the hold-repair cell count, the
 equivalence of the top's final netlist with the RTL, the floorplan check, the
 scan shift through every chain of both final netlists and the four-state
 run. `make signoff SIGNOFF_FLAGS=--release` applies the sign-off command's
@@ -169,7 +229,8 @@ release bars, and `--record` renews `runs/signoff.csv`. `make layout` stops
 after the GDS and views. The top's layout has a clock trim stage between
 routing and the finish (`make trim-top`), which reads both levels flat and
 sizes the first cell of each register branch and the driver of each bank's
-clock pin (see `runs/t1_clock_trim.rst` and `runs/t3_clock_trunk.rst`).
+clock pin (see `runs/t1_clock_trim.rst` and `runs/t3_clock_trunk.rst`), and
+the bank's a leaf trim in two rounds (`make trim-bank`).
 
 The build needs the `signoff` command on the path, the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`
@@ -204,11 +265,12 @@ top, the flat timing reports and the integration notes
 are generated from the layouts packaged, with the port budgets' reference
 pins written out, and read without the sign-off command. `make
 handoff-timing` times both levels in both modes from that package alone: the
-release 1.2 package reads +10.3 ps of setup at SS and +10.1 ps of hold at FF
-for the top, and +27.2 and +5.2 ps for the bank (run REL3). Its LEF pins are
-those of release 1.1 (`make compare-lef-pins`). The integration notes give
-what the chip needs from the block, from its outline and clock arrival,
-which changes with release 1.2, to its power feed and timing views.
+release 1.3 package reads +15.1 ps of setup at SS and +9.9 ps of hold at FF
+for the top, and +28.4 and +5.9 ps for the bank (run REL4). Its LEF pins are
+those of release 1.2, and so of release 1.1 (`make compare-lef-pins`). The
+integration notes give what the chip needs from the block, from its outline
+and clock arrival, which changes with release 1.3, to its power in the
+workload window and at full load, its power feed and its timing views.
 
 ## Known weaknesses
 
@@ -221,12 +283,17 @@ which changes with release 1.2, to its power feed and timing views.
   register further down the spine. The reasons and the simulation traces are
   in `runs/b2_bench_release_1_1.rst`.
 - The clock stage balances the top's register branches against the banks on
-  placement estimates, which put the east branch later than routing does
-  and the banks' long branch earlier. The clock trim after routing corrects
-  what one cell on each branch and each bank driver can, and the boundary
-  skew at FF stays 1.8 ps over its 15 ps (`runs/t3_clock_trunk.rst`). A
-  change to the floorplan or the RTL can move these figures by several ps.
-- The `rx` inputs hold 2,346 of the top's 2,776 hold-repair cells. Their
+  placement estimates, and the tree builder's trees below the taps vary by
+  several picoseconds, and by whole levels, from one placement to the next.
+  Release 1.3's top meets the boundary skew with 0.1 ps to spare at FF
+  (14.9 ps), and the top builds with gated counters and egress data came out
+  between 15.2 and 22.6 ps (`runs/p2_power_recovery.rst`). A change to the
+  floorplan, the RTL or the bank can move these figures by several ps.
+- The power figures rest on the SRAM's typical-only view, which charges its
+  clock energy on both edges of each access and almost nothing elsewhere;
+  a compiled SRAM could draw otherwise. The die's SRAM figure counts eight times
+  bank 0, whose ways are accessed on 52.5% of the window's cycles.
+- The `rx` inputs hold 1,990 of the top's 2,136 hold-repair cells. Their
   input delay counts from a reference register, and the timer credits no
   common clock path between that register and the capturing one, so each
   pad covers the OCV of the whole tree.
