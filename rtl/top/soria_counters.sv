@@ -7,6 +7,7 @@ module soria_counters
 (
   input  logic                          core_clk,
   input  logic                          core_reset,
+  input  logic                          scan_en,
 
   input  logic [LANES-1:0]              accepted,
   input  logic [LANES-1:0]              category_drop,
@@ -45,6 +46,7 @@ module soria_counters
     soria_event_counter u_accepted (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (accepted[lane]),
       .count      (lane_count[lane][0])
     );
@@ -52,6 +54,7 @@ module soria_counters
     soria_event_counter u_category_drop (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (category_drop[lane]),
       .count      (lane_count[lane][1])
     );
@@ -59,6 +62,7 @@ module soria_counters
     soria_event_counter u_bad_record (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (bad_record[lane]),
       .count      (lane_count[lane][2])
     );
@@ -66,6 +70,7 @@ module soria_counters
     soria_event_counter u_stall (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (stall[lane]),
       .count      (lane_count[lane][3])
     );
@@ -76,6 +81,7 @@ module soria_counters
     soria_event_counter u_hit (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (hit[bank]),
       .count      (bank_count[bank][0])
     );
@@ -83,6 +89,7 @@ module soria_counters
     soria_event_counter u_miss (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (miss_q[bank]),
       .count      (bank_count[bank][1])
     );
@@ -90,6 +97,7 @@ module soria_counters
     soria_event_counter u_table_write (
       .core_clk   (core_clk),
       .core_reset (core_reset),
+      .scan_en    (scan_en),
       .increment  (tw_done_q[bank]),
       .count      (bank_count[bank][2])
     );

@@ -421,6 +421,7 @@ module soria_fh
   soria_egress u_egress (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
+    .scan_en       (scan_en),
     .bank_ev_valid (bank_ev_valid),
     .bank_ev_data  (bank_ev_data),
     .ev_valid      (ev_valid),
@@ -499,6 +500,7 @@ module soria_fh
   soria_counters u_counters (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
+    .scan_en       (scan_en),
     .accepted      (accepted),
     .category_drop (category_drop),
     .bad_record    (bad_record),
