@@ -24,8 +24,8 @@ levels' ``func`` and ``drivers`` SDCs of commit 511ea82.
 
 .. code-block:: text
 
-   make hold-breakdown HOLD_BANK_DIR=/var/cache/release11-build/soria_bank \
-     HOLD_TOP_DIR=/var/cache/release11-build/soria_fh_eco1 \
+   make hold-breakdown HOLD_BANK_DIR=build/soria_bank \
+     HOLD_TOP_DIR=build/soria_fh_eco1 \
      HOLD_SDC_DIR=$SDC HOLD_SDC_LABEL="the constraints of commit 511ea82" \
      HOLD_RUN="release 1.1 layouts rebuilt in run REL2 from commit 511ea82"
 
@@ -156,8 +156,8 @@ release 1.1 it fails:
 
 .. code-block:: text
 
-   soria_bank, one copy         2,581  /var/cache/release11-build/soria_bank/6_final.def
-   soria_fh                     5,922  /var/cache/release11-build/soria_fh_eco1/6_final.def
+   soria_bank, one copy         2,581  build/soria_bank/6_final.def
+   soria_fh                     5,922  build/soria_fh_eco1/6_final.def
    die, 8 banks and the top    26,570
    SRAM inputs                    504
    die without SRAM inputs     26,066

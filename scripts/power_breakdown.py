@@ -15,6 +15,20 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_clock_insertion import LibertyError, numbers, parse  # noqa: E402
 from clock_power import clock_cells, gates  # noqa: E402
 
+
+def shown(path):
+    """A path as the project names it: from the project or its build folder."""
+    absolute = os.path.abspath(path)
+    for base, label in ((os.path.abspath("build"), "build"), (os.path.realpath("build"), "build"),
+                        (os.path.abspath("."), "")):
+        if absolute.startswith(base + os.sep):
+            relative = os.path.relpath(absolute, base)
+            return os.path.join(label, relative) if label else relative
+    real = os.path.realpath(path)
+    if real != absolute:
+        return shown(real)
+    return os.path.join("(outside the project)", *absolute.split(os.sep)[-2:])
+
 # Level totals are compared at the report's rounding
 TOLERANCE_MW = 0.005
 
@@ -655,9 +669,9 @@ def main():
         top = top_level(args, bank)
         lines = [
             "Power by group, written by make power-breakdown (scripts/power_breakdown.py)",
-            f"Bank run: {os.path.abspath(args.bank_run)}",
-            f"Top run:  {os.path.abspath(args.top_run)}",
-            f"DEFs:     {os.path.abspath(args.bank_def)}, {os.path.abspath(args.top_def)}",
+            f"Bank run: {shown(args.bank_run)}",
+            f"Top run:  {shown(args.top_run)}",
+            f"DEFs:     {shown(args.bank_def)}, {shown(args.top_def)}",
             "Figures are the sign-off runs' own, at TT over their workload window. SRAM figures rest on a",
             "typical-only view, so they are estimates.",
             "",
