@@ -76,6 +76,9 @@ FLAT_SDC_DIR  ?= constraints
 FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 FLAT_THREADS  ?= 2
 
+# Egress clock gates: seven data slices and a valid bit for each bank
+FLAT_EGRESS_GATES ?= 64
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%/summary.line)
@@ -83,11 +86,12 @@ flat-timing:
 	  for session in $(FLAT_SESSIONS); do \
 	    cat $(FLAT_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(FLAT_DIR)/$$session/flat.log"; \
 	  done >$(FLAT_DIR)/summary.txt; \
+	  cat $(FLAT_DIR)/func_*/egress_gating.line >>$(FLAT_DIR)/summary.txt 2>/dev/null; \
 	  cat $(FLAT_DIR)/summary.txt; exit $$status
 
 flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
 	@mkdir -p $(FLAT_DIR)/$*
-	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR)/$* \
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR)/$* FLAT_EGRESS_GATES=$(FLAT_EGRESS_GATES) \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(TOP).$(word 1,$(subst _, ,$*)).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  BANK_NETLIST=$(BUILD)/$(BANK)/6_final.v BANK_SPEF=$(BUILD)/$(BANK)/6_final.spef \
 	  TOP_NETLIST=$(SHIPPED_TOP_DIR)/6_final.v TOP_SPEF=$(SHIPPED_TOP_DIR)/6_final.spef \
