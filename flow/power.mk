@@ -17,6 +17,12 @@ POWER_BANK_CONFIG ?= signoff/$(BANK).toml
 POWER_DIR         ?= $(BUILD)/power
 POWER_REPORT      ?= $(POWER_DIR)/power_breakdown.txt
 
+# SRAM clock edges
+# Counted in the workload's simulation (make sram-edges); the bank's run takes
+# its activity from the top's first bank.
+POWER_SRAM_EDGES    ?= $(BUILD)/power_window/sram_edges.txt
+POWER_ACTIVITY_BANK ?= u_bank0
+
 # Limits, mW, without the IR allowance
 # Release 1.3's targets against release 1.2's layouts measured in the same
 # window (runs/power_breakdown_1_2.txt): the bank 6.0 mW below its 19.35 mW,
@@ -31,7 +37,7 @@ POWER_SRAM_DIE_MAX  ?= 60
 POWER_SRAM_IR_MIN   ?= 3.5
 
 POWER_CHECK_ARGS = --bank-run $(POWER_BANK_RUN) --top-run $(POWER_TOP_RUN) --top-def $(POWER_TOP_DEF) \
-  --bank-config $(POWER_BANK_CONFIG) \
+  --bank-config $(POWER_BANK_CONFIG) --sram-edges $(POWER_SRAM_EDGES) --activity-bank $(POWER_ACTIVITY_BANK) \
   --bank-max $(POWER_BANK_MAX) --top-own-max $(POWER_TOP_OWN_MAX) --die-max $(POWER_DIE_MAX) \
   --sram-die-max $(POWER_SRAM_DIE_MAX) --top-clock-max $(POWER_TOP_CLOCK_MAX) --sram-ir-min $(POWER_SRAM_IR_MIN)
 
@@ -42,11 +48,12 @@ power-breakdown: scripts/power_breakdown.py scripts/clock_power.py scripts/check
 	  --bank-def $(POWER_BANK_DEF) --top-def $(POWER_TOP_DEF) --out $(POWER_REPORT)
 
 # Workload power and the SRAMs' load in the IR analysis
-check-power: scripts/check_power.py scripts/power_breakdown.py scripts/clock_power.py scripts/check_clock_insertion.py
+check-power: scripts/check_power.py scripts/power_breakdown.py scripts/clock_power.py scripts/check_clock_insertion.py \
+  $(POWER_SRAM_EDGES)
 	@$(PYTHON_EXE) scripts/check_power.py $(POWER_CHECK_ARGS)
 
 # The check on doctored copies of the same inputs
 # Each fault must make the check fail with a line of its own, beyond those
 # that the untouched inputs give.
-check-power-faults: scripts/check_power_faults.py scripts/check_power.py scripts/power_breakdown.py
+check-power-faults: scripts/check_power_faults.py scripts/check_power.py scripts/power_breakdown.py $(POWER_SRAM_EDGES)
 	@$(PYTHON_EXE) scripts/check_power_faults.py --dir $(POWER_DIR)/faults $(POWER_CHECK_ARGS)

@@ -16,7 +16,7 @@ import check_power  # noqa: E402
 from power_breakdown import PowerError  # noqa: E402
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_power.py")
-OPTIONS = ["bank_run", "top_run", "top_def", "bank_config",
+OPTIONS = ["bank_run", "top_run", "top_def", "bank_config", "sram_edges", "activity_bank",
            "bank_max", "top_own_max", "die_max", "sram_die_max", "top_clock_max", "sram_ir_min"]
 LIMITS = [("bank_power", "bank_max"), ("top_own", "top_own_max"), ("die", "die_max"),
           ("sram_die", "sram_die_max"), ("top_clock", "top_clock_max")]
@@ -83,6 +83,32 @@ def cut_line(number):
     return change
 
 
+def copy_edges(args, case, change):
+    """A copy of the SRAM edge counts, changed."""
+    os.makedirs(case, exist_ok=True)
+    path = os.path.join(case, "sram_edges.txt")
+    with open(args.sram_edges) as file:
+        lines = file.read().split("\n")
+    with open(path, "w") as file:
+        file.write("\n".join(change(lines)))
+    return {"sram_edges": path}
+
+
+def count_index(lines, bank):
+    for index, line in enumerate(lines):
+        if line.startswith("SRAM_EDGES ") and f".{bank}." in line:
+            return index
+    raise PowerError(f"no SRAM count of {bank}")
+
+
+def set_count(bank, edges, accesses):
+    def change(lines):
+        index = count_index(lines, bank)
+        lines[index] = re.sub(r"edges \d+ accesses \d+", f"edges {edges} accesses {accesses}", lines[index])
+        return lines
+    return change
+
+
 # Cases
 # Each case doctors one input or one limit and names the FAIL line it must
 # add to what the untouched inputs give.
@@ -109,8 +135,14 @@ def cases(args, figures):
         os.makedirs(case)
         path = os.path.join(case, "allowance.toml")
         cell = highest[1]
+        with open(args.bank_config) as file:
+            text = file.read()
+        text, found = re.subn(rf"^macro_mw\.{re.escape(cell)}\s*=.*$",
+                              f"macro_mw.{cell} = {figures['allowance'].get(cell, 0.0) + 1.0}", text, flags=re.M)
+        if found != 1:
+            raise PowerError(f"{args.bank_config} sets no single allowance of {cell}")
         with open(path, "w") as file:
-            file.write(f"[power]\nmacro_mw.{cell} = {figures['allowance'].get(cell, 0.0) + 1.0}\n")
+            file.write(text)
         return {"bank_config": path}
     yield ("an allowance that the run did not use", {}, other_allowance, r"did not use that allowance")
 
@@ -150,6 +182,43 @@ def cases(args, figures):
         rewrite(os.path.join(run, "report.json"), shift_figure("macro_power_mw", figures["banks"] * 1.0))
         return {"top_run": run}
     yield ("a top run that counts the banks at other power", {}, other_banks, r"counts each bank at")
+
+    reference = figures["sram_banks"][0]
+    other_bank = figures["sram_banks"][-1]
+
+    def tampered_count(case):
+        edges = int(figures["sram_reference"][sorted(figures["sram_reference"])[0]][2]) - 100
+        return copy_edges(args, case, set_count(args.activity_bank, edges, edges // 2))
+    yield (f"{args.activity_bank}'s SRAM count tampered, twice its accesses", {}, tampered_count,
+           r"clock edges counted in the workload's simulation, the bank's power run applied")
+
+    def odd_count(case):
+        edges = int(other_bank[2]) + 2
+        return copy_edges(args, case, set_count(other_bank[0], edges, edges // 2 - 1))
+    yield (f"{other_bank[0]}'s SRAM edges not twice its accesses", {}, odd_count, r"clock edges for \d+ accesses")
+
+    def moved_window(case):
+        def change(lines):
+            return [re.sub(r"^POWER_WINDOW from_ns (\S+)", lambda match: f"POWER_WINDOW from_ns "
+                           f"{float(match.group(1)) + 0.8:.3f}", line) for line in lines]
+        return copy_edges(args, case, change)
+    yield ("SRAM edges counted in a window moved by one cycle", {}, moved_window, r"SRAM edges were counted from")
+
+    def no_edges(case):
+        return {"sram_edges": os.path.join(case, "sram_edges.txt")}
+    yield ("the SRAM count file missing", {}, no_edges, r"cannot read .*sram_edges\.txt")
+
+    def cut_edges(case):
+        return copy_edges(args, case, lambda lines: lines[:count_index(lines, other_bank[0])])
+    yield ("the SRAM count file cut short", {}, cut_edges, rf"has no edge count for {other_bank[0]} ")
+
+    def bad_edges(case):
+        def change(lines):
+            index = count_index(lines, reference[0])
+            lines[index] = lines[index].replace(" edges ", " edges many ")
+            return lines
+        return copy_edges(args, case, change)
+    yield ("an SRAM count line that is not a number", {}, bad_edges, r"cannot read .*sram_edges\.txt line \d+")
 
     def no_top_table(case):
         run = mirror(args.top_run, os.path.join(case, "top"))

@@ -14,8 +14,9 @@ module soria_power_window;
 
   realtime      queued_ns = -1.0;
   int unsigned  last_slot = 0;
-  realtime      start_ns;
-  realtime      end_ns;
+  realtime      start_ns = -1.0;
+  realtime      end_ns = -1.0;
+  bit           found = 1'b0;
   longint       start_count;
   longint       end_count;
 
@@ -50,6 +51,7 @@ module soria_power_window;
       repeat (WINDOW) @(negedge soria_fh_tb.core_clk);
       end_ns = $realtime;
       end_count = events();
+      found = 1'b1;
       $display("POWER_WINDOW queued_ns %0.3f", queued_ns);
       $display("POWER_WINDOW from_ns %0.3f", start_ns);
       $display("POWER_WINDOW to_ns %0.3f", end_ns);
