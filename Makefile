@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/hold_cells.mk
 -include flow/trunk_picture.mk
 -include flow/power.mk
+-include flow/spares.mk
 
 # The top as shipped, for the checks below
 SHIPPED_TOP_DIR ?= $(TOP_DIR)
