@@ -18,8 +18,8 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 # Landing checks
 # The function checks of both levels, the bank's flow through placement with
 # its gate, the equivalence of the placed bank with the RTL, the early
-# sign-off of both placed levels, and the project's own floorplan, scan,
-# four-state, SRAM gate and power window checks.
+# sign-off of both placed levels, and the project's own floorplan, spare-cell,
+# scan, four-state, SRAM gate and power window checks.
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
@@ -33,6 +33,7 @@ ci:
 	  place-top      "$(MAKE) views-bank place-top check-place-top" \
 	  early-top      "$(SIGNOFF) run signoff/soria_fh.toml --early $(BUILD)/soria_fh/5_place.def --out $(CI_DIR)/early-top -j 8" \
 	  floorplan      "$(MAKE) check-floorplan" \
+	  spares         "$(MAKE) check-spares-place check-spares-faults" \
 	  scan-bank      "$(MAKE) scan-sim-bank" \
 	  scan-top       "$(MAKE) scan-sim-top" \
 	  xcheck         "$(MAKE) xcheck" \
@@ -300,6 +301,7 @@ signoff: layout
 	  hold-cells     "$(MAKE) hold-breakdown check-hold-cells" \
 	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \
+	  spares         "$(MAKE) check-spares-place check-spares-faults" \
 	  scan-bank      "$(MAKE) scan-sim-bank-final" \
 	  scan-top       "$(MAKE) scan-sim-top-final" \
 	  xcheck         "$(MAKE) xcheck"

@@ -35,11 +35,11 @@ endef
 $(eval $(call layout_stage,soria_bank,2_floorplan,flow/soria_bank/floorplan.tcl,$(BANK_DIR)/1_synth.v,))
 $(eval $(call layout_stage,soria_bank,3_pdn,flow/soria_bank/pdn.tcl,$(BANK_DIR)/2_floorplan.odb,))
 $(eval $(call layout_stage,soria_bank,4_scan,flow/scan.tcl,$(BANK_DIR)/3_pdn.odb,))
-$(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.odb flow/stitch.tcl,))
+$(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.odb flow/stitch.tcl flow/spares.tcl flow/soria_bank/spares.tcl,))
 
 $(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl,))
 $(eval $(call layout_stage,soria_bank,7_route,flow/route.tcl,$(BANK_DIR)/6_cts.odb flow/corners.tcl,))
-# Leaf trim on the routed bank, in two rounds: each corner's measurement
+# Leaf trim on the routed bank, in three rounds: each corner's measurement
 # with the views' constraints, then the ECO
 # $(1) stage measured, $(2) corner
 define leaf_measure
@@ -60,16 +60,17 @@ $(BANK_DIR)/$(2).odb: $(BANK_DIR)/$(1).odb $(BANK_DIR)/reports/leaf_trim_$(1)_SS
 	  || { tail -40 $(BANK_DIR)/logs/$(2).log; exit 1; }
 endef
 
-$(foreach stage,7_route 7_trim1,$(foreach corner,SS FF,$(eval $(call leaf_measure,$(stage),$(corner)))))
+$(foreach stage,7_route 7_trim1 7_trim2,$(foreach corner,SS FF,$(eval $(call leaf_measure,$(stage),$(corner)))))
 $(eval $(call leaf_trim,7_route,7_trim1))
-$(eval $(call leaf_trim,7_trim1,7_trim))
+$(eval $(call leaf_trim,7_trim1,7_trim2))
+$(eval $(call leaf_trim,7_trim2,7_trim))
 $(eval $(call layout_stage,soria_bank,8_finish,flow/finish.tcl,$(BANK_DIR)/7_trim.odb flow/corners.tcl,))
 $(BANK_DIR)/6_final.def: $(BANK_DIR)/8_finish.odb ;
 
 $(eval $(call layout_stage,soria_fh,2_floorplan,flow/soria_fh/floorplan.tcl,$(TOP_DIR)/1_synth.v,$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,3_pdn,flow/soria_fh/pdn.tcl,$(TOP_DIR)/2_floorplan.odb,$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,4_scan,flow/scan.tcl,$(TOP_DIR)/3_pdn.odb,$(BANK_LEF) $(BANK_LIB)))
-$(eval $(call layout_stage,soria_fh,5_place,flow/place.tcl,$(TOP_DIR)/4_scan.odb flow/stitch.tcl,$(BANK_LEF) $(BANK_LIB)))
+$(eval $(call layout_stage,soria_fh,5_place,flow/place.tcl,$(TOP_DIR)/4_scan.odb flow/stitch.tcl flow/spares.tcl flow/soria_fh/spares.tcl,$(BANK_LEF) $(BANK_LIB)))
 
 # The top's later stages also load the bank's fast view, found beside the slow one
 BANK_FAST_LIB := $(BANK_VIEWS)/soria_bank_fast.lib

@@ -29,6 +29,7 @@ set density [expr {max(0.6, round(100.0 * $cell_area / $row_area + 10.0) / 100.0
 
 global_placement -timing_driven -density $density
 
+source flow/spares.tcl
 source flow/stitch.tcl
 
 # Port buffers and electrical repair

@@ -124,12 +124,15 @@ foreach size {3 4 5 6f 8 10 12f 16f} {
 # Clock network as placed
 set clock_port [$block findBTerm core_clk]
 set port_net   [$clock_port getNet]
-set gates      {}
-set registers  {}
-set sram_gates {}
+set gates       {}
+set registers   {}
+set spare_flops {}
+set sram_gates  {}
 foreach iterm [loads_of $port_net] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     set macro_pin ""
     foreach load [loads_of [[output_of $inst] getNet]] {
       if {[[$load getInst] isBlock]} {
@@ -221,6 +224,28 @@ foreach group $tap_groups {
   lappend taps $tap
   incr index
 }
+
+# Spare flops
+# Spare flops get a branch of their own from the root, at the depth of the
+# ungated registers, so that they load no register tap or leaf: one tap in
+# the band, a stand-in at the centre of each region of groups and a leaf for
+# each group.
+set spare_region 80.0
+set tap_y [mean [lmap tap $taps {lindex [centre_of [list [output_of $tap]]] 1}]]
+set spare_taps {}
+if {[llength $spare_flops] > 0} {
+  set tap [clock_cell [lindex $stand_in_sizes 4] core_clk_spare_tap [lindex [centre_of $spare_flops] 0] $tap_y]
+  [$tap findITerm A] connect $trunk_net
+  lappend spare_taps $tap
+  set index 0
+  foreach group [clusters_of $spare_flops $leaf_size $spare_region] {
+    set inst [clock_cell [lindex $stand_in_sizes 0] core_clk_spare_$index {*}[centre_of $group]]
+    [$inst findITerm A] connect [[output_of $tap] getNet]
+    build_leaves $group $inst core_clk_spare_$index
+    lappend stand_ins $inst
+    incr index
+  }
+}
 detailed_placement
 
 # Timing of the tree
@@ -249,6 +274,19 @@ proc register_arrivals {cell} {
   return $arrivals
 }
 
+proc register_sinks {cell} {
+  set sinks {}
+  foreach sink [loads_of [[output_of $cell] getNet]] {
+    set inst [$sink getInst]
+    if {[regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]] && [[$sink getMTerm] getName] in {A CLK}} {
+      lappend sinks {*}[register_sinks $inst]
+    } else {
+      lappend sinks $sink
+    }
+  }
+  return $sinks
+}
+
 proc input_of {cell} {
   set input [$cell findITerm A]
   if {$input eq "NULL"} {
@@ -267,12 +305,43 @@ proc worst_slew {cell} {
   return $worst
 }
 
+# Spare branches aim early at both corners
+# A spare leaf drives two flops, too light a load for any leaf cell to pull
+# them back once routing has made them late, and the spare branch's long
+# drops scale less from SS to FF than the register branches. Spare cells are
+# therefore sized at both corners, each for the latest size whose flops come
+# at least the lead before the queue entries' mean at SS and at FF. Early
+# spares cost nothing but hold on their chain links, which hold repair pads.
+set spare_lead 4.0
+
+proc scene_arrival {pin scene} {
+  with_output_to_variable report {report_arrival -scene $scene $pin}
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> arrival]} {
+    error "clock_tree: no arrival at [get_full_name $pin] in scene $scene"
+  }
+  return $arrival
+}
+
+proc corner_means {cell} {
+  set pins [lmap sink [register_sinks $cell] {timer_pin $sink}]
+  return [lmap scene {SS FF} {mean [lmap pin $pins {scene_arrival $pin $scene}]}]
+}
+
+proc spare_lateness {cell} {
+  return [tcl::mathfunc::max {*}[lmap arrival [corner_means $cell] aim $::corner_targets {
+    expr {$arrival - ($aim - $::spare_lead)}
+  }]]
+}
 
 # Sizes for balance
 # A cell takes the size, among those given, that brings the mean arrival of
 # the registers below it closest to the target, within the tree's slew aim.
 # A smaller size wins unless a larger one gains half a picosecond.
 proc size_for {cell sizes} {
+  if {[string match core_clk_spare_* [$cell getName]]} {
+    size_spare $cell $sizes
+    return
+  }
   set best ""
   foreach size $sizes {
     $cell swapMaster [[ord::get_db] findMaster $size]
@@ -280,6 +349,28 @@ proc size_for {cell sizes} {
     if {[worst_slew $cell] <= $::clock_tree_slew && ($best eq "" || $miss < $best_miss - 0.5)} {
       set best $size
       set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex $sizes end]
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best]
+}
+
+proc size_spare {cell sizes} {
+  set best ""
+  foreach size $sizes {
+    $cell swapMaster [[ord::get_db] findMaster $size]
+    if {[worst_slew $cell] > $::clock_tree_slew} {
+      continue
+    }
+    set late [spare_lateness $cell]
+    set rank [expr {$late <= 0.0 ? 0 : 1}]
+    if {$best eq "" || $rank < $best_rank
+        || ($rank == $best_rank && ($rank == 0 ? $late > $best_late : $late < $best_late))} {
+      set best $size
+      set best_late $late
+      set best_rank $rank
     }
   }
   if {$best eq ""} {
@@ -301,6 +392,13 @@ foreach gate $gates {
   }
 }
 set target [mean $queue_arrivals]
+set queue_pins {}
+foreach gate $gates {
+  if {[string match *u_queue* [$gate getName]]} {
+    lappend queue_pins {*}[lmap sink [register_sinks $gate] {timer_pin $sink}]
+  }
+}
+set corner_targets [lmap scene {SS FF} {mean [lmap pin $queue_pins {scene_arrival $pin $scene}]}]
 
 # Gates, stand-ins, pads and leaves
 # Gates with a small load come out small. A gate or stand-in with few
@@ -312,7 +410,11 @@ set pads {}
 set drivers [concat $gates $stand_ins]
 foreach round {1 2} {
   foreach driver $drivers {
-    size_for $driver [expr {[lsearch $gates $driver] >= 0 ? $gate_sizes : $stand_in_sizes}]
+    if {[lsearch $gates $driver] >= 0} {
+      size_for $driver $gate_sizes
+    } else {
+      size_for $driver $stand_in_sizes
+    }
   }
   foreach driver $drivers {
     set input [input_of $driver]
@@ -321,7 +423,8 @@ foreach round {1 2} {
       size_for [$pad getInst] $pad_sizes
       continue
     }
-    if {$target - [mean [register_arrivals $driver]] < $pad_threshold} {
+    if {[string match core_clk_spare_* [$driver getName]] ? [spare_lateness $driver] > -$pad_threshold
+        : $target - [mean [register_arrivals $driver]] < $pad_threshold} {
       continue
     }
     lassign [centre_of [list $input]] x y
@@ -358,12 +461,60 @@ foreach gate $gates {
   }
 }
 set target [mean $queue_arrivals]
+set queue_pins {}
+foreach gate $gates {
+  if {[string match *u_queue* [$gate getName]]} {
+    lappend queue_pins {*}[lmap sink [register_sinks $gate] {timer_pin $sink}]
+  }
+}
+set corner_targets [lmap scene {SS FF} {mean [lmap pin $queue_pins {scene_arrival $pin $scene}]}]
 foreach round {1 2 3} {
   foreach leaf $leaves {
     size_for $leaf $fine_leaf_sizes
   }
 }
 estimate_from_routes
+
+# Spare taps
+# Each spare tap takes the size that brings its flops early enough at both
+# corners with the least delay added at the register taps, and its drop and
+# leaves are sized again below it.
+set spare_tap_sizes {}
+foreach size {3 4 6f 8 12f 16f} {
+  lappend spare_tap_sizes BUFx${size}_ASAP7_75t_$clock_vt
+}
+foreach tap $spare_taps {
+  set before [lmap other $taps {get_property [timer_pin [$other findITerm A]] arrival_max_rise}]
+  set best ""
+  foreach size $spare_tap_sizes {
+    $tap swapMaster [$db findMaster $size]
+    if {[worst_slew $tap] > $clock_tree_slew} {
+      continue
+    }
+    set after [lmap other $taps {get_property [timer_pin [$other findITerm A]] arrival_max_rise}]
+    set added [tcl::mathfunc::max {*}[lmap old $before new $after {expr {$new - $old}}]]
+    set cost [expr {10.0 * max(0.0, [spare_lateness $tap]) + $added}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $size
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex $spare_tap_sizes end]
+  }
+  $tap swapMaster [$db findMaster $best]
+  foreach sink [loads_of [[output_of $tap] getNet]] {
+    set stand_in [$sink getInst]
+    size_for $stand_in $stand_in_sizes
+    foreach leaf [loads_of [[output_of $stand_in] getNet]] {
+      size_for [$leaf getInst] $fine_leaf_sizes
+    }
+  }
+}
+if {[llength $spare_taps] > 0} {
+  estimate_from_routes
+}
+set taps [concat $taps $spare_taps]
 
 # SRAM clocks on the leaf level
 # Each SRAM clock pin gets a branch of its own from the root, as deep as the

@@ -60,6 +60,54 @@ if {[llength $leaves] == 0} {
   error "leaf_measure: no register leaf found"
 }
 
+# Registers below a clock cell, through the gates and buffers under it
+proc branch_arrivals {inst} {
+  set arrivals {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output $term
+    }
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB|ICG)} [[$load getMaster] getName]] && $pin in {A CLK}} {
+      lappend arrivals {*}[branch_arrivals $load]
+    } elseif {$pin eq "CLK"} {
+      set timer_pin [get_pins [string map {\\ ""} [$load getName]]/CLK]
+      lappend arrivals [get_property $timer_pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Gates and their pads
+# A gate, or the delay cell on its input, moves every leaf below the gate at
+# once, so where all of a gate's leaves come late and no leaf cell brings them
+# back, the gate and its pad are measured in other cells too.
+set pad_sizes {}
+foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} {
+  foreach vt {SL L} {
+    lappend pad_sizes ${size}_ASAP7_75t_$vt
+  }
+}
+set gate_sizes {}
+foreach size {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} {
+  foreach vt {SL L} {
+    lappend gate_sizes ICGx${size}_ASAP7_75t_$vt
+  }
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {(([string match *_pad [$inst getName]] && [regexp {^(BUF|HB)} $master]) || [string match ICG* $master])
+      && [llength [branch_arrivals $inst]] > 0} {
+    lappend leaves $inst
+  }
+}
+
 # Candidates of the leaves near the goal
 # Leaves more than the reach below the goal are left out, since no leaf cell
 # moves its registers by more.
@@ -68,20 +116,23 @@ set table [open $reports/leaf_trim_${stage}_$corner.txt.part w]
 puts $table "# leaf cell latest_ps mean_ps at $corner, goal $goal ps; * marks the routed cell"
 set measured 0
 foreach inst $leaves {
-  set arrivals [leaf_arrivals $inst]
+  set master [[$inst getMaster] getName]
+  set kind [expr {[string match ICG* $master] ? "gate" : ([string match *_pad [$inst getName]] ? "pad" : "leaf")}]
+  set pad [expr {$kind ne "leaf"}]
+  set arrivals [expr {$pad ? [branch_arrivals $inst] : [leaf_arrivals $inst]}]
   if {[tcl::mathfunc::max {*}$arrivals] < $goal - $reach} {
     continue
   }
   set routed [[$inst getMaster] getName]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  set candidates $sizes
+  set candidates [dict get [dict create leaf $sizes pad $pad_sizes gate $gate_sizes] $kind]
   if {$routed ni $candidates} {
     lappend candidates $routed
   }
   foreach size $candidates {
     $inst swapMaster [$db findMaster $size]
-    set arrivals [leaf_arrivals $inst]
+    set arrivals [expr {$pad ? [branch_arrivals $inst] : [leaf_arrivals $inst]}]
     puts $table [format "%s %s%s %.2f %.2f" [$inst getName] $size [expr {$size eq $routed ? "*" : ""}] \
       [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
   }

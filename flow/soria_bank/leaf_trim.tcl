@@ -10,9 +10,11 @@
 # on the extracted layout, takes the cell that brings it under the goal at both
 # corners with the least change, and only the resized leaves' nets are routed
 # anew. Setup and hold are then repaired on the new arrivals. A resized leaf's
-# new wires move its registers by up to 2 ps against the measurement, so the
-# trim runs twice, the second time on the first one's result (STAGE, the
-# routed stage read, and OUTPUT, the stage written).
+# new wires, and its new load on the gate above it, move its registers and its
+# neighbours' by up to 3.5 ps against the measurement, so the trim runs three
+# times, each on the one before (STAGE, the routed stage read, and OUTPUT, the
+# stage written). Gates and the delay cells on their inputs are resized alike
+# where every leaf below a gate comes late.
 
 source flow/common.tcl
 source flow/corners.tcl
