@@ -276,7 +276,7 @@ handoff-timing-%: scripts/handoff_timing.tcl
 # project's own checks on the final layouts: flat timing with the boundary
 # skew, targets, clock slew, insertion, clock power, the power breakdown and
 # power check with the window they are taken over, hold-repair cells,
-# equivalence, floorplan, scan shift on the final netlists, the four-state
+# equivalence, floorplan, spare cells, scan shift on the final netlists, the four-state
 # run and the SRAM gate bench. Every step runs, and the summary counts the
 # failures. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff layout
@@ -301,7 +301,7 @@ signoff: layout
 	  hold-cells     "$(MAKE) hold-breakdown check-hold-cells" \
 	  equiv-top      "$(MAKE) equiv-top-final" \
 	  floorplan      "$(MAKE) check-floorplan" \
-	  spares         "$(MAKE) check-spares-place check-spares-faults" \
+	  spares         "$(MAKE) check-spares" \
 	  scan-bank      "$(MAKE) scan-sim-bank-final" \
 	  scan-top       "$(MAKE) scan-sim-top-final" \
 	  xcheck         "$(MAKE) xcheck"

@@ -452,6 +452,99 @@ every clock gate through its test enable and holds the SRAMs' enables low. In
 ``func`` both test inputs are low.
 
 
+===========
+Spare cells
+===========
+
+Both levels carry spare cells, so that a late logic fix can be made in metal
+alone on the routed databases. They stand in groups of one mix, given in the
+table below. The bank's spares are RVT and the top's LVT, for the reason under
+Grid below.
+
+==========  =============  ============  ==============================================
+Role        Cell           Inputs        Output
+==========  =============  ============  ==============================================
+inv_small   INVx1          tie-low       open
+inv_large   INVx4          tie-low       open
+buf_small   BUFx2          tie-low       open
+buf_large   BUFx4f         tie-low       open
+nand2       NAND2xp5       tie-high      open
+nor2        NOR2xp33       tie-low       open
+aoi22       AOI22xp5       tie-low       open
+oai22       OAI22xp5       tie-high      open
+xor2        XOR2xp5        tie-low       open
+flop_0, 1   SDFHx1         D tie-low,    QN to the next scan input
+                           SE scan_en,
+                           SI scan link
+tie_low     TIELOx1        none          net ``spare_K_tie_low``, this group's pins only
+tie_high    TIEHIx1        none          net ``spare_K_tie_high``, this group's pins only
+==========  =============  ============  ==============================================
+
+Every cell of group K is named ``spare_K_ROLE``. The inputs are tied so that
+every output stands at a constant, and the outputs have no net, so a fix cuts
+a pin from its tie net and adds wires, and leaves the base layers as they are.
+Repair may not resize or remove the gates and tie cells. The spare flops are
+left free for the clock stage.
+
+Spare flops and their clocks
+----------------------------
+
+The spare flops join the ``core_clk`` chains when these are stitched after
+global placement, so they are reordered by clock arrival with the rest, their
+links are repaired for hold, and the scan shift runs through them. Each is
+clocked by a leaf that drives spare flops only, at the depth of the registers,
+so that no register leaf carries their load. In the bank they hang on a branch
+of their own from the root: a tap in the band, a stand-in at the centre of
+each region of groups within 80 um and a leaf for each group. The branch is
+sized at SS and FF so that the spare flops come at least 4 ps before the queue
+entries' mean at both corners, because a two-flop leaf cannot be pulled back
+once routing has made it late. At the top each group's flops have a leaf of
+their own in the register tree (under Top register trees). The spare flops and
+their clock cells count in every insertion, skew and power figure.
+
+Grid
+----
+
+The spare script finds the rows by query, cuts them into rectangles of stacked
+rows, keeps clear of the macros and their halos (3.2 um in the bank, 2.0 um at
+the top), the placement blockages and the rows along each pin edge (5 and
+3 um), and lays in each rectangle, largest first, an evenly spread grid with
+the fewest sites that cover what the earlier sites leave. A group's cells
+stand in three short rows around the site and are legalized with the rest.
+
+The reach comes from the delay of an ECO wire at SS. An INVx1 that drives one
+NAND2xp5 input through a wire run half on M2 and half on M3 adds 36.8 ps over
+30 um (RVT) with an 89 ps edge at the load, about 5% of the 800 ps cycle. Over
+60 um an RVT inverter adds 74.7 ps with a 172 ps edge and an LVT one 62.1 ps
+with a 142 ps edge, so the top's spares are LVT. Every standard cell must
+therefore lie within 30 um of a complete group in the bank and within 60 um at
+the top, measured in Manhattan distance from the cell's centre to the centre of
+the group. A site covers every point within its pitch in that distance, and a
+group legalizes within 0.3 um of its site and spans at most 2.9 by 1.6 um, so
+the pitch is the reach less 2 um in the bank (28 um) and less 4 um at the top
+(56 um).
+
+The table below gives the spares of each level, from the layouts of release
+1.4.
+
+=====================  ===========  ===========
+Figure                 Bank         Top
+=====================  ===========  ===========
+groups                 14           26
+cells                  182          338
+spare flops            28           52
+spare area             21.8 um2     40.6 um2
+share of cell area     1.11%        0.77%
+worst reach, placed    27.1 um      53.9 um
+=====================  ===========  ===========
+
+``make check-spares`` fails where a group is incomplete, an input other than a
+spare flop's scan input, scan enable or own clock is off its group's tie net, an
+output drives anything but the next scan input (through hold buffers or
+inverter pairs), or a standard cell lies beyond the reach of a complete group.
+CI runs it on both placed levels and ``make signoff`` on the final ones.
+
+
 =========
 Floorplan
 =========
@@ -777,6 +870,44 @@ bank, and it takes each bank's power, allowance included, from the bank's own
 run. Workload figures, such as the targets of the release, are the sign-off
 figures less the allowance, 6.44 mW in each bank and 51.52 mW on the die
 (``make check-power``).
+
+SRAM power of the die
+---------------------
+
+The bank's run carries bank 0's activity, and eight times its SRAM power
+(60.95 mW in release 1.3) counts bank 0's accesses in every bank. The IR
+analysis keeps that figure, but the die's SRAM target is judged on each
+bank's own accesses. A probe bound into every ``soria_sram`` of the workload's
+run counts the macro's clock edges and accesses in the window, two edges for
+each access. The run is the sign-off command's own build of the testbench
+with its seed, because another simulator draws the testbench's random stalls
+differently. The clock part of bank 0's SRAM power, 1.345 pJ an edge over its
+2,100 edges, 1.765 mW an SRAM, is scaled by each SRAM's edge count, and the
+other parts (other pins, read data and leakage, 0.558 mW for bank 0's four)
+are kept as bank 0's run gives them. The counts of release 1.3's RTL are given
+in the table below.
+
+=======  ==============  ============  ====================
+Bank     Accesses        Edges         SRAMs of the bank
+=======  ==============  ============  ====================
+0        1,050 (52.50%)  2,100         7.619 mW
+1        997 (49.85%)    1,994         7.263 mW
+2        950 (47.50%)    1,900         6.947 mW
+3        978 (48.90%)    1,956         7.135 mW
+4        1,007 (50.35%)  2,014         7.330 mW
+5        959 (47.95%)    1,918         7.007 mW
+6        1,082 (54.10%)  2,164         7.834 mW
+7        974 (48.70%)    1,948         7.108 mW
+die      7,997 (49.98%)  15,994        58.24 mW
+=======  ==============  ============  ====================
+
+The die's SRAMs then draw 53.78 mW of clock and 4.46 mW of the other parts,
+58.24 mW against the 60 mW target. Bank 6, not bank 0, is the busiest, so the
+IR analysis counts bank 6's SRAMs about 0.2 mW low in the window. Every SRAM
+still carries at least 3.5 mW there. ``make check-power`` fails where bank 0's
+count differs from the edges that the bank's power run applied to the SRAM
+clock pins, where an SRAM's edges are not twice its accesses, or where the
+count's window differs from the configurations'.
 
 
 =======
