@@ -8,8 +8,10 @@ failing case could show were reported. Findings R1 to R11 come from the
 first review and S1 to S5 from a second one. Each was settled in the plan or
 in the specification, and each is covered by a test or run. Findings C1 to C4
 come from the review of release 1.2's clock distribution and hold recovery,
-which changed the architecture and was reviewed alike, and findings P1 to P3
-from the review of release 1.3's SRAM clock gating and power recovery.
+which changed the architecture and was reviewed alike, findings P1 to P3
+from the review of release 1.3's SRAM clock gating and power recovery, and
+the findings of the review of release 1.4's spare cells and top register
+trees are listed in a table of their own at the end.
 
 Testbench runs are named by their plusargs (``test=NAME``). The top-level
 testbench has twelve runs, ``smoke``, ``categories``, ``ways``,
@@ -302,3 +304,82 @@ the reason for none, and what covers it.
        trim on the routed bank resizes the leaves whose registers come later.
      - ``make check-clock-insertion`` (bank views at SS and FF), the leaf
        trim's reports, ``make flat-timing`` (top insertion and boundary skew)
+
+
+===========
+Release 1.4
+===========
+
+The review of release 1.4's spare cells and scripted top register trees
+numbered its findings S1 to S5 afresh, and the table keeps those numbers. They
+are not the second review's S1 to S5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A spare flop left off the chains with its clock pin tied is reported on
+       no chain by the chain check, is an unclocked register for the
+       placement's ``check_setup`` and the flat timing's clock-arrival check,
+       and breaks full scan. Put on a chain, its scan input and output are
+       connected, which a spare check that bars every connected output fails.
+     - high
+     - Every spare flop has D tied, SE on ``scan_en`` and its own clock leaf,
+       and joins a ``core_clk`` chain before the chains are reordered and hold
+       is repaired. The spare check allows exactly those scan links, through
+       hold buffers or inverter pairs, and measures the 30 and 60 um reach.
+     - ``make check-spares-place`` (CI) and ``make check-spares`` (final),
+       ``make check-spares-faults`` (ten faults, each failing on its kind),
+       ``make scan-sim-bank-final`` and ``scan-sim-top-final`` through every
+       chain with the spares, the placement's ``check_setup``
+   * - S2
+     - Spare flops hung on the nearest register leaf add about 1.1 ps per fF
+       to that leaf at SS, where the bank's register insertion has 0.3 ps left
+       at SS and 0.1 ps at FF, and at the top a spine group has no register
+       leaf within 110 um but the boundary registers, with 0.1 ps of skew left
+       at FF.
+     - medium
+     - Spare flops have leaves of their own, placed before the bank's leaf
+       trim and the top's trim: in the bank a branch from the root, at the top
+       a leaf of their own in the register tree. Their clock cells count in
+       every insertion, skew and power figure.
+     - ``make check-clock-insertion`` (bank 143.4 / 96.8 ps at SS / FF, run
+       N9), ``make flat-timing`` (boundary skew), ``make check-power``
+   * - S3
+     - Leaf drivers below each clock gate move the gate's clock pin 22 to
+       71 ps earlier at SS, and the egress gates' enables come from the banks'
+       event valids on the route of the worst flat setup path, so their
+       gating check fails from bank 0.
+     - medium
+     - A gate is the leaf of its own registers, sized for their load and
+       counted as its cluster's last stage, with no buffer below it. The
+       egress gates' enables are timed flat from banks 0 and 4.
+     - ``make flat-timing`` (``egress_gating.rpt`` and the summary's egress
+       line, failing on a negative slack or a count other than 64 gates)
+   * - S4
+     - The 6.02 mW target of the top's clock network had no estimate. Gating
+       alone gave 6.78 and 6.39 mW, the counters' gates seldom close, and the
+       rest must come from a tree that the plan makes larger.
+     - medium
+     - Each stage's power is estimated from its cells and enable rate, spare
+       clock cells included, before the layout is built, and a miss stays
+       open with its best figure and the estimate.
+     - ``scripts/clock_tree_estimate.py`` on the clock stage's layout, the
+       measured figure of ``make check-power`` and the release's power record
+   * - S5
+     - Energy per clock edge plus leakage leaves out the SRAM's other pins and
+       read data, about 0.05 mW a bank, and counting accesses rather than
+       edges would halve the figure.
+     - low
+     - The clock part of bank 0's SRAM power is scaled by each SRAM's edge
+       count (two for each access), and the other parts are kept as bank 0's
+       run gives them: 58.24 mW on the die.
+     - ``make check-power`` (the die's SRAMs from each bank's edges beside the
+       eight-fold figure), ``make check-power-faults`` (a count that differs
+       from the power run's edges fails)

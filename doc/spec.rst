@@ -476,8 +476,8 @@ xor2        XOR2xp5        tie-low       open
 flop_0, 1   SDFHx1         D tie-low,    QN to the next scan input
                            SE scan_en,
                            SI scan link
-tie_low     TIELOx1        none          net ``spare_K_tie_low``, this group's pins only
-tie_high    TIEHIx1        none          net ``spare_K_tie_high``, this group's pins only
+tie_low     TIELOx1        none          net ``spare_K_low``, this group's pins only
+tie_high    TIEHIx1        none          net ``spare_K_high``, this group's pins only
 ==========  =============  ============  ==============================================
 
 Every cell of group K is named ``spare_K_ROLE``. The inputs are tied so that

@@ -279,8 +279,8 @@ set group 0
 foreach site $sites {
   lassign $site site_x site_y
   set prefix spare_$group
-  set low  [odb::dbNet_create $block ${prefix}_tie_low]
-  set high [odb::dbNet_create $block ${prefix}_tie_high]
+  set low  [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
 
   set lines {{} {} {}}
   set widths {0.0 0.0 0.0}

@@ -318,8 +318,9 @@ dict for {name entry} $members {
     switch $want {
       tie_low -
       tie_high {
-        if {$net eq "NULL" || [$net getName] ne "spare_${group}_$want"} {
-          fail input "$name/$pin $on, not spare_${group}_$want"
+        set tie_net spare_${group}_[string map {tie_ ""} $want]
+        if {$net eq "NULL" || [$net getName] ne $tie_net} {
+          fail input "$name/$pin $on, not $tie_net"
         }
       }
       scan_en {
@@ -353,16 +354,17 @@ dict for {name entry} $members {
 # Each must be driven by its own group's tie cell alone.
 foreach group [dict keys $groups] {
   foreach tie {tie_low tie_high} {
-    set net [$block findNet spare_${group}_$tie]
+    set tie_net spare_${group}_[string map {tie_ ""} $tie]
+    set net [$block findNet $tie_net]
     if {$net eq "NULL"} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      fail input "spare_${group}_$tie net reaches port [$bterm getName]"
+      fail input "$tie_net net reaches port [$bterm getName]"
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne "spare_${group}_$tie"} {
-        fail input "spare_${group}_$tie net also driven by [pin_text $iterm]"
+        fail input "$tie_net net also driven by [pin_text $iterm]"
       }
     }
   }
@@ -598,7 +600,7 @@ if {$fault ne ""} {
       [[dict get $spare aoi22] findITerm B1] disconnect
     }
     enable_tied {
-      move_load [[dict get $spare flop_0] findITerm SE] [$block findNet spare_${group}_tie_low]
+      move_load [[dict get $spare flop_0] findITerm SE] [$block findNet spare_${group}_low]
     }
     clock_shared {
       set moved 0
@@ -627,7 +629,7 @@ if {$fault ne ""} {
       move_load [functional_load] [[[dict get $spare flop_1] findITerm QN] getNet]
     }
     tie_output {
-      move_load [functional_load] [$block findNet spare_${group}_tie_high]
+      move_load [functional_load] [$block findNet spare_${group}_high]
     }
     reach_group {
       # The group nearest to the most cells is removed, or the next one
