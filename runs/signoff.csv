@@ -2,18 +2,18 @@ name,figure,value
 soria_bank,bench_latency_cycles,10
 soria_bank,bench_latency_spread_cycles,0
 soria_bank,bench_lookups_per_kcycle,3999
-soria_bank,cell_area_um2,2168.82
+soria_bank,cell_area_um2,2191.93
 soria_bank,core_area_um2,14373
 soria_bank,die_area_um2,14496.6
 soria_bank,excepted_endpoints,0
 soria_bank,exceptions,2
-soria_bank,hold_slack_ns,0.006099
+soria_bank,hold_slack_ns,0.007955
 soria_bank,period_ns,0.8
-soria_bank,power_mw,19.1986
-soria_bank,setup_slack_ns,0.033052
+soria_bank,power_mw,19.5073
+soria_bank,setup_slack_ns,0.039074
 soria_bank,synth_cells,7881
-soria_bank,timed_endpoints,16932
-soria_bank,wire_length_um,104673
+soria_bank,timed_endpoints,16988
+soria_bank,wire_length_um,106832
 soria_fh,bench_latency_cycles,10
 soria_fh,bench_latency_spread_cycles,0
 soria_fh,bench_lookups_per_kcycle,3999

@@ -41,6 +41,10 @@ REPEATER = re.compile(r"^(input|output|rebuffer|load_slew|max_length|split|wire)
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 # Groups
+# Spare cells and the clock cells that serve only them, named spare_K_ROLE
+# and *spare* by the layout flow
+SPARE = re.compile(r"spare")
+
 # Bank: by kind of cell. SRAM rows are split into the clock part that the
 # view charges on every clk edge and the rest. Clock cells are the drivers of
 # the DEF's clock nets and the clock gates, hold cells are named hold*, and
@@ -313,6 +317,18 @@ def bank_groups(rows, clock_set, macro_cells, srams):
     return groups
 
 
+def spare_note(rows, clock_set):
+    """The spare cells' and their clock cells' share, which the groups already hold."""
+    spares = [row for row in rows if SPARE.search(row[0])]
+    clock = [row for row in spares if row[0] in clock_set]
+    cells = [row for row in spares if row[0] not in clock_set]
+    if not spares:
+        return "No spare cells found."
+    return (f"Spare cells, counted in the groups above: {len(cells)} cells {sum(r[5] for r in cells):.3f} mW "
+            f"(leakage {sum(r[4] for r in cells):.4f} mW), their {len(clock)} clock cells "
+            f"{sum(r[5] for r in clock):.3f} mW (in the clock network).")
+
+
 def add(entry, dynamic, leakage, count=1):
     entry[0] += count
     entry[1] += dynamic
@@ -375,7 +391,7 @@ def bank_level(args):
     basis["unlisted"] = "not drawn; counted for the IR drop" if unlisted > TOLERANCE_MW else "none"
 
     return {"name": figures["design"], "figures": figures, "groups": groups, "sub_rows": sub_rows,
-            "recovery": recovery, "basis": basis, "labels": BANK_GROUPS}
+            "recovery": recovery, "basis": basis, "labels": BANK_GROUPS, "notes": [spare_note(rows, clock_set)]}
 
 
 # Top
@@ -580,7 +596,7 @@ def top_level(args, bank):
     per_bank = unlisted / banks
     bank_power = bank["figures"]["power_mw"]
     allowance = bank["groups"]["unlisted"][1]
-    notes = []
+    notes = [spare_note(rows, clock_set)]
     sub_rows = {}
     for group, entries in kinds.items():
         labels = CLOCK_KINDS if group == "clock" else KINDS
