@@ -84,6 +84,17 @@ R14    e894492     bank   sign-off        +33.1   0         +6.1   0         0  
 R15    719a33e     top    sign-off        +15.2   0         +10.9  0         0      6,058       FAIL on levels only, :doc:`rel4_release`
 R16    daec583     bank   sign-off        +33.1   0         +6.1   0         0      2,169       SIGNOFF PASS, :doc:`rel4_release`
 REL4   deb1b31     both   release         +15.2   0         +10.9  0         0      6,058       :doc:`rel4_release`
+N1     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a    n/a         146.7 / 99.1 ps, :doc:`n1_spare_cells`
+N2     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a    n/a         145.8 / 101.9 ps, :doc:`n1_spare_cells`
+N3     60f18aa*    bank   views           +20.7   0         +4.8   0         n/a    n/a         147.2 / 102.0 ps, :doc:`n1_spare_cells`
+N4     60f18aa*    bank   views           +23.6   0         +9.3   0         n/a    n/a         160.0 / 109.1 ps, :doc:`n1_spare_cells`
+N5     60f18aa*    bank   clock tree      n/a     n/a       n/a    n/a       n/a    n/a         slew aim missed, :doc:`n1_spare_cells`
+N6     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a    n/a         147.2 / 99.3 ps, :doc:`n1_spare_cells`
+N7     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a    n/a         146.4 / 98.8 ps, :doc:`n1_spare_cells`
+N8     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a    n/a         144.1 / 99.2 ps, :doc:`n1_spare_cells`
+N9     60f18aa     bank   views           +34.8   0         +9.3   0         n/a    n/a         143.4 / 96.8 ps, :doc:`n1_spare_cells`
+N10    d7ccb8e     bank   sign-off        +39.1   0         +8.0   0         0      2,192       netlist reader refused a name
+R17    92536f1     bank   sign-off        +39.1   0         +8.0   0         0      2,192       SIGNOFF PASS, :doc:`n1_spare_cells`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and

@@ -79,7 +79,26 @@ cells, 1,368 hold-buffer cells by the stage's count (release 1.3: 1,364),
 SLVT 3.3% (release 1.3: 2.7%; the spare branch adds about 20 SLVT clock
 cells).
 
-3. What was not run
-===================
+3. Bank sign-off (runs N10 and R17)
+===================================
 
-The bank's sign-off and the top's figures are in the release record.
+The first sign-off of the bank with spares (N10) failed in every check that
+reads the final netlist: the tie nets were named as their tie cells
+(``spare_0_tie_high``), and the sign-off command's netlist reader refused a
+cell whose name a net already had. The nets are now ``spare_K_low`` and
+``spare_K_high``, which left the layout as it was. The record run R17 gave
+SIGNOFF PASS with 28 checks. Its figures, beside release 1.3's record R16:
+
+==============================  ===========  ===========
+Figure                          R16 (1.3)    R17 (1.4)
+==============================  ===========  ===========
+setup at SS                     +33.1 ps     +39.1 ps
+hold at FF                      +6.1 ps      +8.0 ps
+power with the IR allowance     19.20 mW     19.51 mW
+workload power                  12.76 mW     13.07 mW
+cell area                       2,169 um2    2,192 um2
+==============================  ===========  ===========
+
+The power breakdown puts 0.043 mW in the 182 spare cells (mostly the spare
+flops' clock pins) and 0.238 mW in the 20 clock cells of the spare branch, so
+the spares account for 0.28 of the bank's 0.31 mW rise.
