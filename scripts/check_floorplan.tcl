@@ -150,8 +150,8 @@ proc cell_kind {master} {
     return block
   }
   switch -regexp -- $name {
-    {^BUF}       {return buffer}
-    {^INV}       {return inverter}
+    {^(BUF|HB)}  {return buffer}
+    {^(INV|CKINV)} {return inverter}
     {^ICG}       {return clock_gate}
     {^SDF}       {return scan_flop}
     {^DFF}       {return flop}

@@ -77,7 +77,7 @@ proc kind {master} {
     switch -regexp -- $name {
       {^(TAPCELL|FILLER|DECAP)} {set kinds($master) physical}
       {^(BUF|HB)}               {set kinds($master) buffer}
-      {^INV}                    {set kinds($master) inverter}
+      {^(INV|CKINV)}            {set kinds($master) inverter}
       {^ICG}                    {set kinds($master) clock_gate}
       {^SDF}                    {set kinds($master) scan_flop}
       default                   {set kinds($master) logic}
