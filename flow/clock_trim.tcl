@@ -23,7 +23,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-open_corner_stage 7_route {SS FF}
+open_corner_stage $::env(STAGE) {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db    [ord::get_db]

@@ -10,12 +10,13 @@
 
 source flow/common.tcl
 
+set stage $::env(STAGE)
 read_views
-read_db $level_dir/7_route.odb
+read_db $level_dir/$stage.odb
 set block [ord::get_db_block]
 
-write_verilog $level_dir/7_route.v
-extract_spef $level_dir/7_route.spef
+write_verilog $level_dir/$stage.v
+extract_spef $level_dir/$stage.spef
 
 set out [open $reports/clock_trim_drivers.txt w]
 set banks {}

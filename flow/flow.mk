@@ -37,7 +37,7 @@ $(eval $(call layout_stage,soria_bank,3_pdn,flow/soria_bank/pdn.tcl,$(BANK_DIR)/
 $(eval $(call layout_stage,soria_bank,4_scan,flow/scan.tcl,$(BANK_DIR)/3_pdn.odb,))
 $(eval $(call layout_stage,soria_bank,5_place,flow/place.tcl,$(BANK_DIR)/4_scan.odb flow/stitch.tcl flow/spares.tcl flow/soria_bank/spares.tcl,))
 
-$(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl,))
+$(eval $(call layout_stage,soria_bank,6_cts,flow/cts.tcl,$(BANK_DIR)/5_place.odb flow/soria_bank/clock_tree.tcl flow/restitch.tcl flow/corners.tcl,))
 $(eval $(call layout_stage,soria_bank,7_route,flow/route.tcl,$(BANK_DIR)/6_cts.odb flow/corners.tcl,))
 # Leaf trim on the routed bank, in three rounds: each corner's measurement
 # with the views' constraints, then the ECO
@@ -78,25 +78,46 @@ BANK_FAST_LIB := $(BANK_VIEWS)/soria_bank_fast.lib
 $(eval $(call layout_stage,soria_fh,6_cts,flow/cts.tcl,$(TOP_DIR)/5_place.odb flow/soria_fh/clock_tree.tcl flow/restitch.tcl flow/corners.tcl tools/hooks/clock_tree.tcl tools/hooks/trunk_routing.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 $(eval $(call layout_stage,soria_fh,7_route,flow/route.tcl,$(TOP_DIR)/6_cts.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 
-# Bank clock trim on the routed top: the routed netlist and wires, a flat
-# measurement of each bank's clock driver at SS and at FF, then the ECO
-TRIM_READS := $(TOP_DIR)/7_route.v $(TOP_DIR)/7_route.spef $(TOP_DIR)/reports/clock_trim_drivers.txt
+# Boundary leaf trim on the routed top: each corner's measurement of the
+# leaves and gates of the boundary registers, then the ECO
+$(TOP_DIR)/reports/boundary_trim_7_route_%.txt: $(TOP_DIR)/7_route.odb flow/soria_fh/boundary_measure.tcl flow/common.tcl \
+    flow/corners.tcl flow/extract.tcl flow/soria_fh/settings.tcl $(call flow_sdc,soria_fh) $(BANK_FAST_LIB)
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" STAGE=7_route CORNER=$* \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/soria_fh/boundary_measure.tcl >$(TOP_DIR)/logs/boundary_measure_$*.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/boundary_measure_$*.log; exit 1; }
 
-$(TRIM_READS) &: $(TOP_DIR)/7_route.odb flow/clock_trim_prep.tcl flow/common.tcl flow/extract.tcl flow/soria_fh/settings.tcl
-	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" \
+$(TOP_DIR)/7_leaf.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/reports/boundary_trim_7_route_SS.txt $(TOP_DIR)/reports/boundary_trim_7_route_FF.txt \
+    flow/soria_fh/boundary_trim.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/soria_fh/settings.tcl \
+    $(call flow_sdc,soria_fh) $(BANK_FAST_LIB) $(BANK_LEF) $(BANK_LIB)
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" STAGE=7_route OUTPUT=7_leaf \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/soria_fh/boundary_trim.tcl >$(TOP_DIR)/logs/7_leaf.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/7_leaf.log; exit 1; }
+
+# Bank clock trim on the routed top after the boundary leaf trim: its
+# netlist and wires, a flat measurement of each bank's clock driver at SS
+# and at FF, then the ECO
+TRIM_FROM  := 7_leaf
+TRIM_READS := $(TOP_DIR)/$(TRIM_FROM).v $(TOP_DIR)/$(TRIM_FROM).spef $(TOP_DIR)/reports/clock_trim_drivers.txt
+
+$(TRIM_READS) &: $(TOP_DIR)/$(TRIM_FROM).odb flow/clock_trim_prep.tcl flow/common.tcl flow/extract.tcl flow/soria_fh/settings.tcl
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" STAGE=$(TRIM_FROM) \
 	  $(PNR) -no_init -no_splash -threads 4 -exit flow/clock_trim_prep.tcl >$(TOP_DIR)/logs/clock_trim_prep.log 2>&1 \
 	  || { tail -40 $(TOP_DIR)/logs/clock_trim_prep.log; exit 1; }
 
 $(TOP_DIR)/reports/clock_trim_%.txt: $(TRIM_READS) flow/clock_trim_measure.tcl flow/corners.tcl constraints/soria_fh.func.sdc \
     $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef
 	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_DIR)/6_final.v BANK_SPEF=$(BANK_DIR)/6_final.spef \
-	  TOP_NETLIST=$(TOP_DIR)/7_route.v TOP_SPEF=$(TOP_DIR)/7_route.spef TOP_SDC=constraints/soria_fh.func.sdc \
+	  TOP_NETLIST=$(TOP_DIR)/$(TRIM_FROM).v TOP_SPEF=$(TOP_DIR)/$(TRIM_FROM).spef TOP_SDC=constraints/soria_fh.func.sdc \
 	  DRIVERS=$(TOP_DIR)/reports/clock_trim_drivers.txt OUT=$@.part \
 	  $(TIMER) -no_init -no_splash -threads 2 -exit flow/clock_trim_measure.tcl >$(TOP_DIR)/logs/clock_trim_$*.log 2>&1 \
 	  || { tail -40 $(TOP_DIR)/logs/clock_trim_$*.log; exit 1; }
 	mv $@.part $@
 
-$(eval $(call layout_stage,soria_fh,7_trim,flow/clock_trim.tcl,$(TOP_DIR)/7_route.odb $(TOP_DIR)/reports/clock_trim_SS.txt $(TOP_DIR)/reports/clock_trim_FF.txt flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
+$(TOP_DIR)/7_trim.odb: flow/clock_trim.tcl $(TOP_DIR)/$(TRIM_FROM).odb $(TOP_DIR)/reports/clock_trim_SS.txt $(TOP_DIR)/reports/clock_trim_FF.txt \
+    flow/corners.tcl $(BANK_FAST_LIB) flow/common.tcl flow/extract.tcl flow/soria_fh/settings.tcl $(call flow_sdc,soria_fh) $(BANK_LEF) $(BANK_LIB)
+	$(call flow_env,soria_fh) BLOCK_LEFS="$(BANK_LEF)" BLOCK_LIBS="$(BANK_LIB)" STAGE=$(TRIM_FROM) \
+	  $(PNR) -no_init -no_splash -threads 4 -exit flow/clock_trim.tcl >$(TOP_DIR)/logs/7_trim.log 2>&1 \
+	  || { tail -40 $(TOP_DIR)/logs/7_trim.log; exit 1; }
 $(eval $(call layout_stage,soria_fh,8_finish,flow/finish.tcl,$(TOP_DIR)/7_trim.odb flow/corners.tcl $(BANK_FAST_LIB),$(BANK_LEF) $(BANK_LIB)))
 $(TOP_DIR)/6_final.def: $(TOP_DIR)/8_finish.odb ;
 $(TOP_DIR)/6_final.gds: $(BANK_DIR)/6_final.gds $(BANK_LEF)
@@ -177,7 +198,7 @@ $(eval $(call top_view,FF,fast,))
 .PHONY: floorplan-bank pdn-bank scan-bank place-bank abstract-bank
 .PHONY: cts-bank route-bank trim-bank finish-bank views-bank
 .PHONY: floorplan-top pdn-top scan-top place-top place
-.PHONY: cts-top route-top trim-top finish-top views-top
+.PHONY: cts-top route-top leaf-top trim-top finish-top views-top
 
 floorplan-bank: $(BANK_DIR)/2_floorplan.odb
 pdn-bank:       $(BANK_DIR)/3_pdn.odb
@@ -196,6 +217,7 @@ scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb $(TOP_DIR)/reports/place.png
 cts-top:        $(TOP_DIR)/6_cts.odb
 route-top:      $(TOP_DIR)/7_route.odb
+leaf-top:       $(TOP_DIR)/7_leaf.odb
 trim-top:       $(TOP_DIR)/7_trim.odb
 finish-top:     $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/final.png
 views-top:      $(TOP_VIEWS)/soria_fh.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/soria_fh_$(corner).lib)

@@ -29,19 +29,45 @@ set trunk_layers       M6-M7
 set delay_masters      {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Branch offset
-# Routed and extracted, the banks' long M6 branches come out 20 ps (SS) and
-# 9 ps (FF) later against the top's short register trees than the tree
-# stage's estimate has them (specification, Clock trunk), so the register
-# branches aim that much later at SS.
-set branch_offset      20.0
+# Branch offsets
+# Flat and extracted at SS, each register branch's boundary registers come
+# out this much earlier against the banks' port registers than the tree
+# stage's estimate and the bank's view have them, in ps, so each branch aims
+# that much later. Read off the trim's measurement of the routed layout
+# against the tree stage's report.
+set branch_offset      {west 8.9 east 1.5}
 
-# Trees below the taps
-# The top's boundary registers must lie within 15 ps of the banks' port
-# registers, so the trees below the taps are held to 10 ps of skew. They are
-# built of SLVT buffers like the trunk, which keeps the top's insertion
-# within its 450 ps at SS. Only the three largest sizes are offered, since
-# a weak buffer in the middle of a tree costs more than its load saves.
+# Register trees
+# Below the register branches every sink is reached through the same number
+# of stages. Leaves take at most 16 clock pins and 20 fF, which the smallest
+# buffers drive within the tree's 45 ps aim at SS, and each stage above at
+# most 16 inputs and 45 fF, within reach of a BUFx16f. Cluster wire is
+# priced at M4 and M5's 0.18 fF/um.
+set leaf_count            16
+set leaf_load             20.0
+set stage_count           16
+set stage_load            45.0
+set tree_wire_capacitance 0.18
+set light_gate_count      4
+set leaf_sizes  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                 BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set stage_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                 BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The first-stage cell of a gate of four registers or fewer may be a delay
+# cell, since such a gate comes early.
+set light_sizes {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+                 BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# A first-stage cell of boundary clusters may also be a small buffer or a
+# delay cell, so that a compact cluster near the crossbar can be held back.
+set boundary_stage_sizes {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+                          BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                          BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Stage nets are held to the trunk's layers and priced on them.
+set tree_layers M6-M7
+
+# Fabric clock
+# The tree builder builds the fabric clock's tree, held to 10 ps of skew,
+# from the three largest SLVT buffers.
 set clock_tree_skew    10
 set clock_tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
