@@ -15,7 +15,8 @@
 #
 # Where the level's script names the nets to build on (clock_tree_nets), the
 # builder builds below them alone, from the level's cells (clock_tree_buffers),
-# and leaves the level's own trunk as it is.
+# and leaves every other clock as the script built it. repair_clock_tree is
+# not run then, since it would even out the scripted trees as well.
 if {[info exists clock_tree_nets]} {
   clock_tree_synthesis -clk_nets $clock_tree_nets -buf_list $clock_tree_buffers \
     -max_skew $clock_tree_skew -latency_as_skew -max_slew $clock_tree_slew
@@ -23,9 +24,11 @@ if {[info exists clock_tree_nets]} {
   clock_tree_synthesis -max_skew $clock_tree_skew -latency_as_skew -max_slew $clock_tree_slew
 }
 
-# Below the taps of a level's own trunk the builder builds each named net's
-# tree apart, so the trees behind clock gates come out later than the rest.
-# repair_clock_tree evens them out under the same bound.
-if {[info exists clock_tree_nets]} {
-  repair_clock_tree -max_skew $clock_tree_skew
+# The stage nets of a level's scripted register trees keep to the upper
+# layers, as its trunk does, so that they are routed as they were priced
+# while the trees were balanced. Left to the router, a 126 um stage
+# net of the east tree took M5 for half its length where its twin took M7,
+# and its registers came 12 ps later.
+if {[info exists tree_held_nets] && [llength $tree_held_nets] > 0} {
+  set_net_routing -layers $tree_layers $tree_held_nets
 }
