@@ -472,6 +472,42 @@ interconnect can present.
      - taken
 
 
+===========
+Spare cells
+===========
+
+Both levels carry spare cells for a metal-only fix on release 1.4's routed
+databases (specification, Spare cells). Each group holds two inverters
+(INVx1, INVx4), two buffers (BUFx2, BUFx4f), a NAND2, a NOR2, an AOI22, an
+OAI22, an XOR2, two scan flops (SDFHx1) and a tie-low and a tie-high cell,
+all named ``spare_K_ROLE``. The table gives each level's spares.
+
+=====================  ==========================  ==========================
+Figure                 Bank                        Top
+=====================  ==========================  ==========================
+groups, cells          14, 182                     26, 338
+flavour                RVT                         LVT
+grid pitch, reach      28 um, 30 um                56 um, 60 um
+spare flops            28, on the 4 bank chains    52, on the 4 core chains
+spare flops' clock     ``core_clk_spare_tap``, a   leaves named
+                       stand-in for each region,   ``BRANCH_spare_leaf_N`` in
+                       ``core_clk_spare_N_leaf_M`` the west and east trees
+=====================  ==========================  ==========================
+
+A gate's inputs sit on its group's ``spare_K_low`` or ``spare_K_high`` net
+(NAND2 and OAI22 high, the rest low) and its output has no net, so a fix cuts
+the inputs it needs from the tie net and routes new wires, and every base
+layer stays as it is. A spare flop has D on ``spare_K_low``, SE on
+``scan_en``, its scan input on the chain and its QN driving the next scan
+input, so a fix that uses it keeps the scan link and takes QN (inverted) as
+its output. Its clock leaf drives spare flops only, at the registers' depth.
+In the bank the spare branch is sized to bring the spare flops at least 4 ps
+before the queue entries' mean at SS and FF, so a fix that uses a spare flop
+there must time its hold against that lead. The spare cells' own power is
+0.043 mW in the bank and their clock cells' 0.238 mW (run R17), counted in the
+figures above.
+
+
 ============================
 Known limits and open checks
 ============================

@@ -238,19 +238,24 @@ no hold check. The ``core_rst_n`` input to its synchronizer is bounded to
 Clock gating is used throughout. The bank's RTL places 32 gates through
 ``soria_clock_gate``, one for each queue entry and each enabled pipeline,
 read, compare, rescale, event and holding register group, and one inside each
-SRAM wrapper (below). Synthesis adds a gate
-for every group of eight or more register bits that share an enable, 562 at the
-top and none in the bank. The scan step joins the test enable of every gate to
-``scan_en``. The clock stage then sizes each gate for the registers that it
+SRAM wrapper (below). Since release 1.4 the top's RTL gates each of the 40
+event counters by its event (or reset), each egress data slice of up to 16
+bits by its bank's ``ev_valid`` and each egress valid bit by its event, its
+end or reset, through ``soria_clock_gate`` as well (104 gates). These are RTL
+changes after the freeze, made because the power breakdown put most of the
+top's clock network in the trees that clocked these registers on every cycle.
+They change no output, register value seen at a port, or latency. Synthesis
+adds a gate for every other group of eight or more register bits that share
+an enable, 562 at the top and none in the bank. The scan step joins the test
+enable of every gate to ``scan_en``. The clock stage then sizes each gate for the registers that it
 drives, so that no buffer level stands below a gate: at the top a gate with up
 to four registers is an ICGx1, up to eight an ICGx2, and so on to ICGx8DC. In
 the bank each gate takes the size that brings its registers nearest the mean
 arrival of the queue entries (ICGx1 to ICGx8DC).
 
 Both levels' core clock trees are built by script from placed cells that the
-scripts find by query, and the tree builder builds only below the top's taps.
-``fab_clk``, with 184 sinks in the west strip, keeps the tree builder's own
-tree.
+scripts find by query. ``fab_clk``, with 184 sinks in the west strip, keeps
+the tree builder's own tree, and the builder builds nothing else.
 
 Top clock trunk
 ---------------
@@ -266,8 +271,8 @@ drives its column's two bank clock pins, 47.5 um north and south, each through a
 driver of its own beside the pin. The top's registers take their clock from the
 root too. A repeated branch runs back west to the centre of the west and spine
 registers, and one runs east to the east strip, where a buffer turns it north
-and south to a tap for the egress registers of each half of the strip. The tree
-builder builds below those taps, with the clock gates as its sinks. Every
+and south to the egress registers. Below each branch a scripted register tree
+(under Top register trees) reaches the clock gates and registers. Every
 register of the die therefore shares the pin-to-root trunk, 290 um long. The
 trunk, the H-tree, the branches and the taps are built of SLVT buffers
 (BUFx24, and BUFx12f for the bank drivers), held to M6 and M7 by the router
@@ -299,6 +304,42 @@ came out about 20 ps later against the top's short trees at SS than the
 clock stage's estimate had them, so the register branches aim that much later.
 After routing, the clock trim (under Budgets) resizes the first cell of each
 register branch and each bank's driver from flat measurements at SS and FF.
+
+Top register trees
+------------------
+
+Below the west and east branches every top register is reached through the
+same number of stages. The sinks are clustered by place: a leaf buffer drives
+at most 16 clock pins or 20 fF, which the smallest SLVT buffers drive within
+the tree's 45 ps edge at SS, and a stage cell drives at most 16 inputs or
+45 fF, within reach of a BUFx16f, with cluster wire priced at 0.18 fF/um. A
+clock gate is the leaf of its own registers, sized by their count (up to four
+an ICGx1, eight an ICGx2, and so on to ICGx8DC), and no buffer stands below a
+gate, so a gate's clock pin is never moved earlier than its enable allows.
+Ungated boundary registers, other registers and spare flops get leaves of
+their own. Each stage clusters the inputs of the stage below until one cell
+takes them all. With the gated RTL and no spares the west branch reaches 580
+gates and 42 leaves through 70, 10, 3 and 1 stage cells, the east branch 64
+gates over 350 um through 12, 2 and 1. A gate of four registers or fewer gets
+a first-stage cell of its own, which may be a delay cell. The stage nets are
+held to M6 and M7 and priced there while the tree is balanced, because the
+router otherwise routed twin nets on M5 and M7 and their registers came up to
+12 ps apart. The boundary registers are balanced on their own to the banks'
+port registers, with an offset for each branch read from the routed layout
+(west 8.9 ps, east 1.5 ps at SS).
+
+After routing, a boundary trim measures every stage cell, gate and leaf above
+the boundary registers at SS and FF on the routed top with the bank views,
+works from the top of each tree down, counting the changes already chosen
+above a cell, and resizes them towards the mean of the boundary registers.
+The clock trim (under Budgets) then resizes the first cell of each register
+branch and each bank driver. Release 1.4's figures, and the placement with
+spares on which the boundary skew still misses, are in the README.
+
+The egress gates' enables are the banks' ``ev_valid`` outputs, whose longest
+routes come from the banks of column 0, and ``make flat-timing`` times each
+egress gate's enable from banks 0 and 4 in ``func``. Its worst slack at SS is
++141.1 ps (run G10).
 
 Bank clock tree
 ---------------

@@ -57,3 +57,17 @@ check-power: scripts/check_power.py scripts/power_breakdown.py scripts/clock_pow
 # that the untouched inputs give.
 check-power-faults: scripts/check_power_faults.py scripts/check_power.py scripts/power_breakdown.py $(POWER_SRAM_EDGES)
 	@$(PYTHON_EXE) scripts/check_power_faults.py --dir $(POWER_DIR)/faults $(POWER_CHECK_ARGS)
+
+# Clock-network estimate of the top before routing
+# Each stage's cells and wires at TT and 1.25 GHz, each clock gate at its
+# enable rate in the workload window (runs/clock_rates_1_4.txt).
+CLOCK_ESTIMATE_DEF   ?= $(BUILD)/$(TOP)/6_cts.def
+CLOCK_ESTIMATE_RATES ?= runs/clock_rates_1_4.txt
+CLOCK_ESTIMATE_LIBS  := $(foreach vt,SLVT LVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_*.lib.gz) \
+                          $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_*.lib)) \
+                        $(BANK_VIEWS)/$(BANK)_typical.lib
+
+.PHONY: clock-estimate
+clock-estimate: scripts/clock_tree_estimate.py $(CLOCK_ESTIMATE_RATES)
+	python3 scripts/clock_tree_estimate.py --def $(CLOCK_ESTIMATE_DEF) --liberty $(CLOCK_ESTIMATE_LIBS) \
+	  --rates $(CLOCK_ESTIMATE_RATES) --target $(POWER_TOP_CLOCK_MAX)
