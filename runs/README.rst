@@ -95,6 +95,16 @@ N8     60f18aa*    bank   views           n/a     n/a       n/a    0         n/a
 N9     60f18aa     bank   views           +34.8   0         +9.3   0         n/a    n/a         143.4 / 96.8 ps, :doc:`n1_spare_cells`
 N10    d7ccb8e     bank   sign-off        +39.1   0         +8.0   0         0      2,192       netlist reader refused a name
 R17    92536f1     bank   sign-off        +39.1   0         +8.0   0         0      2,192       SIGNOFF PASS, :doc:`n1_spare_cells`
+G1     5899c36+    top    flat timing     +10.6   0         +9.4   0         n/a    n/a         skew 20.3 ps, :doc:`g1_top_register_trees`
+G2     5899c36+    top    flat timing     +11.8   0         +8.5   0         n/a    n/a         skew 27.4 ps, :doc:`g1_top_register_trees`
+G3     5899c36+    top    flat timing     +7.9    0         +9.3   0         n/a    n/a         skew 16.7 ps, :doc:`g1_top_register_trees`
+G4     5899c36+    top    flat timing     +11.2   0         +8.3   0         n/a    n/a         skew 23.9 ps, :doc:`g1_top_register_trees`
+G5     5899c36+    top    flat timing     +9.7    0         +9.3   0         n/a    n/a         skew 19.4 ps, :doc:`g1_top_register_trees`
+G6     b58faae*    top    flat timing     +36.8   0         +9.3   0         n/a    n/a         skew 13.2 ps, no spares
+G7     b58faae*    top    flat timing     +10.0   0         +9.3   0         n/a    n/a         skew 19.4 ps, :doc:`g1_top_register_trees`
+G8     5899c36+    top    clock trim      n/a     n/a       n/a    n/a       n/a    n/a         stopped, :doc:`g1_top_register_trees`
+G9     5899c36+    top    flat timing     +17.9   0         +8.4   0         n/a    n/a         skew 20.6 ps, :doc:`g1_top_register_trees`
+G10    b58faae     top    flat timing     +10.0   0         +9.3   0         n/a    n/a         skew 19.4 ps, :doc:`g1_top_register_trees`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and

@@ -48,8 +48,9 @@ G9     G7, spare leaves join the nearest first-stage      20.6 / 16.4    +17.9 /
 G10    G6's code at commit b58faae, with spares           see section 4  see section 4   see section 4
 =====  =================================================  =============  ==============  ===============
 
-G1 to G9 were built from working states of the worktree that preceded
-commit b58faae. G6's code is the committed one.
+G1 to G5, G8 and G9 were trials on top of commit 5899c36 whose working
+states were not kept. G6 and G7 ran the code committed as b58faae, G7 on a
+placement with spares, and G10 rebuilt G7 from the commit.
 
 3. Causes
 =========
@@ -80,3 +81,46 @@ G9 kept the depth by hanging the spare leaves on the nearest first-stage
 cluster and missed at 20.6 / 16.4 ps. The structure therefore still depends
 on the placement, and the skew with spares stays open.
 
+4. The committed top with spares (run G10)
+==========================================
+
+G10 built the top from commit b58faae in the project's build folder, on the
+bank of N9, and repeated G7 exactly (skew 18.4 / 19.4 ps, flat setup
++10.0 ps). Its figures beside release 1.3's:
+
+==========================================  ==============  ==============
+Figure                                      Release 1.3     G10
+==========================================  ==============  ==============
+boundary skew, SS / FF                      13.8 / 14.9     18.4 / 19.4
+flat setup at SS / hold at FF               +15.9 / +9.4    +10.0 / +9.3
+insertion, latest register, SS / FF         418.2 / 296.6   453.8 / 327.3
+egress gates' enables from banks 0 and 4    none gated      +141.1 ps (SS)
+SLVT share                                  18.6%           31.8%
+SLVT share after placement repair           16.3%           22.4%
+hold-repair cells, die                      9,800           10,717
+clock network, window                       7.23 mW         7.28 mW
+clock network, estimate at the clock stage  n/a             8.33 mW
+top's own cells, window                     46.36 mW        50.22 mW
+spares' own power (cells; clock cells)      none            0.082; 0.240 mW
+==========================================  ==============  ==============
+
+The estimate (``runs/clock_estimate_1_4.txt``, from G10's clock stage before
+routing) read 14% above the measurement. The gates and their clock pins hold
+2.94 mW and the scripted stages 4.27 mW, which the breakdown lists as trunk and
+branches (``runs/power_breakdown_1_4_g10.txt``). The crossbar launch and
+spine repeaters rose from 19.21 to 23.78 mW, with the SLVT share: it rose
+already in the placement's repair, before any clock tree, and two earlier
+placements of the same RTL on the views of bank runs N2 and N3 read 23.5% and
+15.9%, so the top's repair of the paths into and out of the banks follows the
+bank's view. The
+check of the spares (both levels), the scan shift through all 37 chains, the
+equivalence of the final top netlist (44 of 44 hash registers, 986 output
+bits) and the four-state run passed on G10.
+
+5. What was not run
+===================
+
+No sign-off command run was made of the top in release 1.4 but the power
+group of G10. G6's power, SLVT and hold cells were read from its own reports
+only. The skew on a second placement with spares, after a fix, remains to be
+shown.

@@ -104,8 +104,8 @@ BUSES = {
                  re.compile(r"^u_crossbar\.g_lane\[\d+\]\.data_q\[")),
     "table_write": (re.compile(r"^u_spine\.tw_valid_q\[()"),
                     re.compile(r"^u_spine\.tw_data_q\[")),
-    "egress": (re.compile(r"^u_egress\.ev_valid_q\[(\d+)\]"),
-               re.compile(r"^u_egress\.ev_data_q\[")),
+    "egress": (re.compile(r"^u_egress\.(?:ev_valid_q\[|g_valid\[)(\d+)\]"),
+               re.compile(r"^u_egress\.(?:ev_data_q\[|g_bank\[\d+\]\.g_slice\[\d+\]\.slice_q\[)")),
 }
 TOP_CLOCK_TARGET = 0.8
 

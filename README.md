@@ -12,16 +12,15 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 
 ![Routed top level (layout run Q7, release 1.3): eight banks around the spine](runs/soria_fh_final_small.png)
 
-**Status: release 1.3 gates each SRAM's clock by its access, takes power over
-the workload's measuring window and judges the IR drop with every SRAM at its
-full load. Both levels give SIGNOFF PASS under the release bars (release run
-REL4), and three targets stay open** (`tb/pending`, the one list of open items
-that the sign-off command reads while the bench is locked): the top's clock
-insertion at FF (296.6 ps against 270 ps), the top's clock network power
-(7.23 mW against 6.02 mW) and the SRAM power of the die (60.95 mW against
-60 mW). Release 1.2's boundary skew at FF now meets its 15 ps, and its bank
-power item is superseded by the window figures. Each figure names the run
-that made it, recorded in `runs/`. Known weaknesses are listed at the end.
+**Status: release 1.3 (commit deb1b31) is the released design, signed off
+under the release bars in run REL4. Release 1.4, which adds spare cells to both
+levels, builds the top's register trees by script and restores the top's clock
+gating, is in progress and not signed off.** Its bank is done and signed off
+(run R17); its top misses several targets that release 1.3 met, listed in
+`tb/pending` (the one list of open items that the sign-off command reads while
+the bench is locked) and in the Release 1.4 section below. Each figure names
+the run that made it, recorded in `runs/`. Known weaknesses are listed at the
+end.
 
 Each release is rebuilt from its own commit, in a clean clone with the locked
 limits beside it, by `make signoff` (add `SIGNOFF_FLAGS=--release` for the
@@ -33,6 +32,46 @@ release bars) and then `make handoff handoff-timing`:
 | 1.1 | 511ea82 | both levels of release 1.0, then the ECO on the top (`flow/eco1/`, `eco/lane_stalled.patch`) |
 | 1.2 | df1a341 | both levels from the RTL, with the designed clock trees |
 | 1.3 | deb1b31 | both levels from the RTL, with the SRAM clock gates and the bank's leaf trim |
+
+## Release 1.4 (in progress)
+
+Both levels carry spare cells for a metal-only fix after release: groups of two
+inverters, two buffers, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, two scan
+flops and their own tie cells, on a 28 um grid in the bank (14 groups) and a
+56 um grid at the top (26 groups), every standard cell within 30 and 60 um of
+a complete group (specification, Spare cells; `make check-spares`, in CI on
+the placed levels). The spare flops are on the scan chains and have clock
+leaves of their own. The top's clock gating of runs Q1, Q2 and Q5 is back in
+the RTL, the top's register trees are built by script (specification, Top
+register trees), and `make check-power` judges the die's SRAMs on each bank's
+own clock edges. The table gives each target of the release with release
+1.3's figure and the figure of the current layouts.
+
+| Figure | Target | Release 1.3 | Now | Run |
+|---|---|---|---|---|
+| Spare groups, reach | every cell within 30 / 60 um | none | 14 / 26 groups, worst 27.1 / 53.9 um | `make check-spares` (N9, G10) |
+| Spares in the function | inputs tied, outputs open, on the chains | none | passes; scan shift, equivalence, four-state pass | `make check-spares`, `scan-sim-*-final`, `equiv-top-final`, `xcheck` (G10) |
+| Bank register insertion, SS / FF | <= 145.4 / 97.7 ps | 145.1 / 97.6 ps | 143.4 / 96.8 ps | `make check-clock-insertion` (N9) |
+| Bank sign-off | SIGNOFF PASS | R16 | PASS, setup +39.1 ps, hold +8.0 ps | sign-off record R17 |
+| SRAM power of the die | <= 60 mW, each bank's edges | 60.95 mW (8 x bank 0) | 58.24 mW (60.95 mW as 8 x bank 0) | `make check-power` |
+| Egress gates' enables from banks 0 and 4, SS | slack >= 0 | not gated | +141.1 ps | `make flat-timing` (G10) |
+| Boundary skew, SS / FF | <= 15 ps on two placements | 13.8 / 14.9 ps | **18.4 / 19.4** ps with spares; 12.9 / 13.2 ps without (G6) | `make flat-timing` (G10, G6) |
+| Top insertion, SS / FF | no later than 1.3, SS <= 450 ps | 418.2 / 296.6 ps | **453.8 / 327.3** ps | `make check-clock-insertion` (G10) |
+| Top clock network | <= 6.02 mW | 7.23 mW | **7.28** mW (estimate 8.33 mW) | power group of G10, `make clock-estimate` |
+| Top's own cells | no higher | 46.36 mW | **50.22** mW | power group of G10 |
+| SLVT share, top | <= 28%, no worse | 18.6% | **31.8%** | `make check-targets` (G10) |
+| Hold-repair cells, die | no worse | 9,800 | **10,717** | `make check-hold-cells` (G10) |
+| Bank power | no worse but the spares' | 12.76 mW | 13.07 mW (spares 0.28 mW) | `make check-power` (R17) |
+
+Figures in bold miss. The scripted trees held the boundary skew on a placement
+without spares (G6), but the spare flops' leaves add a stage to both register
+trees and no trim recovered the skew (runs G7 to G10 in
+`runs/g1_top_register_trees.rst`). The top's SLVT share, and with it the top's
+power, already rises in the placement's repair, which follows the bank's view.
+The bank's runs are in `runs/n1_spare_cells.rst`. Release 1.3 stays buildable
+from deb1b31, as the table above gives.
+
+![Current top with spares and scripted register trees (layout run G10)](runs/soria_fh_g10_small.png)
 
 ## Release 1.3
 
@@ -212,8 +251,8 @@ The test command is `make ci`. It runs the sign-off command's function checks
 on both levels (lock, design, testbench, coverage, mutants), the bank's flow
 through placement with its gate, the equivalence of the placed bank with the
 RTL, the early sign-off of both placed levels, and the project's own
-floorplan, scan and four-state checks, the SRAM gate bench with its
-held-open wrapper and the workload window check. It ends with a line
+floorplan, spare-cell (with its faulted copies), scan and four-state checks,
+the SRAM gate bench with its held-open wrapper and the workload window check. It ends with a line
 `checks: N passed, M failed`.
 
 `make signoff` rebuilds both levels from the RTL to GDS and timing views,
@@ -222,7 +261,7 @@ project's own checks on the final layouts: the flat timing across both
 levels with the boundary skew, the target checks, the clock-slew, clock
 insertion and clock power checks, the power breakdown and power check with
 the workload window, the SRAM gate bench, the hold-repair cell count, the
-equivalence of the top's final netlist with the RTL, the floorplan check, the
+equivalence of the top's final netlist with the RTL, the floorplan and spare checks, the
 scan shift through every chain of both final netlists and the four-state
 run. `make signoff SIGNOFF_FLAGS=--release` applies the sign-off command's
 release bars, and `--record` renews `runs/signoff.csv`. `make layout` stops
@@ -230,7 +269,10 @@ after the GDS and views. The top's layout has a clock trim stage between
 routing and the finish (`make trim-top`), which reads both levels flat and
 sizes the first cell of each register branch and the driver of each bank's
 clock pin (see `runs/t1_clock_trim.rst` and `runs/t3_clock_trunk.rst`), and
-the bank's a leaf trim in two rounds (`make trim-bank`).
+the bank's a leaf trim in three rounds (`make trim-bank`). Since release 1.4
+a boundary trim of the top's register trees runs before the clock trim
+(`make leaf-top`), and `make clock-estimate` estimates the top's clock network
+from its clock stage.
 
 The build needs the `signoff` command on the path, the team's synthesis,
 place-and-route, simulation and equivalence tools listed in `tools/README.rst`
@@ -299,5 +341,14 @@ workload window and at full load, its power feed and its timing views.
   pad covers the OCV of the whole tree.
 - The bank's clock stage takes about five minutes, most of it in timing the
   tree on its global routes while its leaves are sized.
+- With the gated top RTL of release 1.4 the surviving mutants of the sign-off
+  command's draw are numbered 15 and 24 (the draw follows the RTL); they were
+  not examined again.
+- The synthesis script writes each level's netlist under `build/` of the
+  checkout whatever `BUILD` names, so a build folder given on the command line
+  must be given that level's synthesis outputs by hand.
+- The top's placement repair swaps many cells to SLVT on the paths into and
+  out of the banks, and the share moved from 15.9% to 23.5% between two views
+  of the same bank RTL (release 1.4's check-targets row in `tb/pending`).
 - The testbench's workload run stalls little, so the exact `LANE_STALLED`
   check rests mainly on the contention, backpressure, burst and reset runs.
