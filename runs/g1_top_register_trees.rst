@@ -109,10 +109,11 @@ routing) read 14% above the measurement. The gates and their clock pins hold
 2.94 mW and the scripted stages 4.27 mW, which the breakdown lists as trunk and
 branches (``runs/power_breakdown_1_4_g10.txt``). The crossbar launch and
 spine repeaters rose from 19.21 to 23.78 mW, with the SLVT share: it rose
-already in the placement's repair, before any clock tree, and two earlier
-placements of the same RTL on the views of bank runs N2 and N3 read 23.5% and
-15.9%, so the top's repair of the paths into and out of the banks follows the
-bank's view. The
+already in the placement's repair, before any clock tree: G10's placement
+holds 2,031 more SLVT rebuffer cells than release 1.3's. Placed again from
+G10's scanned netlist, the top read 20.1% without the spare groups and 22.7%
+with release 1.3's bank view (against 22.4%), so the gated RTL adds about 4
+points and the spare groups about 2, and the bank's view little. The
 check of the spares (both levels), the scan shift through all 37 chains, the
 equivalence of the final top netlist (44 of 44 hash registers, 986 output
 bits) and the four-state run passed on G10.

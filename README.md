@@ -67,7 +67,8 @@ Figures in bold miss. The scripted trees held the boundary skew on a placement
 without spares (G6), but the spare flops' leaves add a stage to both register
 trees and no trim recovered the skew (runs G7 to G10 in
 `runs/g1_top_register_trees.rst`). The top's SLVT share, and with it the top's
-power, already rises in the placement's repair, which follows the bank's view.
+power, already rises in the placement's repair, by about 4 points with the
+gated RTL and 2 with the spare groups.
 The bank's runs are in `runs/n1_spare_cells.rst`. Release 1.3 stays buildable
 from deb1b31, as the table above gives.
 
@@ -347,8 +348,8 @@ workload window and at full load, its power feed and its timing views.
 - The synthesis script writes each level's netlist under `build/` of the
   checkout whatever `BUILD` names, so a build folder given on the command line
   must be given that level's synthesis outputs by hand.
-- The top's placement repair swaps many cells to SLVT on the paths into and
-  out of the banks, and the share moved from 15.9% to 23.5% between two views
-  of the same bank RTL (release 1.4's check-targets row in `tb/pending`).
+- The top's placement repair adds about 2,000 SLVT rebuffer cells with release
+  1.4's gated RTL and spare groups (release 1.4's check-targets row in
+  `tb/pending`).
 - The testbench's workload run stalls little, so the exact `LANE_STALLED`
   check rests mainly on the contention, backpressure, burst and reset runs.
