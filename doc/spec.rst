@@ -270,9 +270,9 @@ column tap is reached along equal wire through equal cells. Each column tap
 drives its column's two bank clock pins, 47.5 um north and south, each through a
 driver of its own beside the pin. The top's registers take their clock from the
 root too. A repeated branch runs back west to the centre of the west and spine
-registers, and one runs east to the east strip, where a buffer turns it north
-and south to the egress registers. Below each branch a scripted register tree
-(under Top register trees) reaches the clock gates and registers. Every
+registers, and one runs east to the middle of the east strip. Below each
+branch a scripted register tree (under Top register trees) reaches the clock
+gates and registers, north and south along the strip in the east. Every
 register of the die therefore shares the pin-to-root trunk, 290 um long. The
 trunk, the H-tree, the branches and the taps are built of SLVT buffers
 (BUFx24, and BUFx12f for the bank drivers), held to M6 and M7 by the router
@@ -466,13 +466,14 @@ equal length, as the table below gives, and stitched by location after the
 first global placement. Each flop's scan input takes the previous flop's QN
 output, so a bit is inverted at every link.
 
-The chain lengths are those of the stitched layouts (scan_chains.txt).
+The chain lengths are those of release 1.4's stitched layouts
+(scan_chains.txt), spare flops included.
 
 =============================  ==================  ==============
 Chains                         Clock               Flops each
 =============================  ==================  ==============
-bank, 4 in each copy           ``core_clk``        980 or 981
-top core chains, 4             ``core_clk``        1,709 or 1,710
+bank, 4 in each copy           ``core_clk``        987 or 988
+top core chains, 4             ``core_clk``        1,722 or 1,723
 top fabric chain, 1            ``fab_clk``         180
 =============================  ==================  ==============
 
