@@ -99,6 +99,13 @@ workload power                  12.76 mW     13.07 mW
 cell area                       2,169 um2    2,192 um2
 ==============================  ===========  ===========
 
+``make check-clock-slew`` finds the bank's worst clock pin at the inputs of
+the spare branch's stand-ins, 76.7 ps at SS against the 90 ps limit (release
+1.3: 45.0 ps). The spare tap, a BUFx16f in the band, drives eight BUFx16f
+stand-ins up to 90 um down the compare channels, and no tap size met the
+tree's 45 ps aim, so the largest was kept. A tap nearer each channel, or
+smaller stand-ins, remains to be tried.
+
 The power breakdown puts 0.043 mW in the 182 spare cells (mostly the spare
 flops' clock pins) and 0.238 mW in the 20 clock cells of the spare branch, so
 the spares account for 0.28 of the bank's 0.31 mW rise.

@@ -61,6 +61,7 @@ own clock edges. The table gives each target of the release with release
 | Top's own cells | no higher | 46.36 mW | **50.22** mW | power group of G10 |
 | SLVT share, top | <= 28%, no worse | 18.6% | **31.8%** | `make check-targets` (G10) |
 | Hold-repair cells, die | no worse | 9,800 | **10,717** | `make check-hold-cells` (G10) |
+| Clock-pin slew, bank / top, SS | <= 90 ps, no worse | 45.0 / 77.4 ps | **76.7 / 80.4** ps (at the bank's spare stand-ins and the top's bank delay cell) | `make check-clock-slew` (N9, G10) |
 | Bank power | no worse but the spares' | 12.76 mW | 13.07 mW (spares 0.28 mW) | `make check-power` (R17) |
 
 Figures in bold miss. The scripted trees held the boundary skew on a placement
