@@ -105,6 +105,7 @@ G7     b58faae*    top    flat timing     +10.0   0         +9.3   0         n/a
 G8     5899c36+    top    clock trim      n/a     n/a       n/a    n/a       n/a    n/a         stopped, :doc:`g1_top_register_trees`
 G9     5899c36+    top    flat timing     +17.9   0         +8.4   0         n/a    n/a         skew 20.6 ps, :doc:`g1_top_register_trees`
 G10    b58faae     top    flat timing     +10.0   0         +9.3   0         n/a    n/a         skew 19.4 ps, :doc:`g1_top_register_trees`
+G10s   4d05360     top    sign-off, 9     +10.2   0         +10.1  0         n/a    n/a         9 checks PASS, :doc:`g1_top_register_trees`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and

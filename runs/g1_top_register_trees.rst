@@ -118,10 +118,18 @@ check of the spares (both levels), the scan shift through all 37 chains, the
 equivalence of the final top netlist (44 of 44 hash registers, 986 output
 bits) and the four-state run passed on G10.
 
-5. What was not run
+5. Sign-off checks of G10
+=========================
+
+The sign-off command ran nine of its checks on G10 (run G10s, with ``--only``):
+structure, equiv, rtl, gatesim, crossings, lvs, electrical, slack and clocks
+all passed, with setup +10.2 ps at SS and hold +10.1 ps at FF, so the spare
+cells and the spare flops on the chains raise no item there.
+
+6. What was not run
 ===================
 
-No sign-off command run was made of the top in release 1.4 but the power
-group of G10. G6's power, SLVT and hold cells were read from its own reports
+No whole sign-off command run was made of the top in release 1.4: drc, ir,
+the record and the rest were not run, and power only as its own group. G6's power, SLVT and hold cells were read from its own reports
 only. The skew on a second placement with spares, after a fix, remains to be
 shown.
