@@ -100,8 +100,8 @@ set_false_path -from [get_ports scan_in*]
 # Clock crossings
 # fab_clk and core_clk are asynchronous. The bridge's request, acknowledge and
 # core-ready flag cross through two-flop synchronizers, and its staged words
-# are held from before the flag that selects them. Each crossing is bounded by
-# one period of the capturing clock, so a held word settles before the
+# are held from the edge at which the request rises. Each crossing is bounded
+# by one period of the capturing clock, so a held word settles before the
 # synchronized flag can reach the logic that takes it.
 set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk] 800
 

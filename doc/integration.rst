@@ -172,6 +172,11 @@ core-ready flag) reads 1. ``rxN_ready`` is first high after the 262nd or
 so software must load it again after every core reset. In ``test_mode`` the
 core reset's synchronizer is bypassed.
 
+Until a core reset has acted with ``core_clk`` running, busy and the
+core-ready flag are undefined, a staging write may get ERROR and a counter
+read waits until ``core_clk`` runs, so software must not access the block
+before then. The core side needs no ``fab_clk``.
+
 The table gives what a reset of one domain alone does at the ports.
 
 .. list-table::
@@ -448,7 +453,8 @@ interconnect can present.
      - OKAY without wait states, except a counter read
    * - Counter read
      - OKAY after at most 12 wait states, 18 in the settling time after a
-       fabric reset, or 30 behind a commit in flight
+       fabric reset; when busy is 1 at its address phase, in the settling time
+       too, it first waits for the commit and takes at most 30 in all
    * - ``ahb_hsize`` other than a word
      - ERROR at any offset
    * - Burst

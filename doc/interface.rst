@@ -309,7 +309,8 @@ Bank interface
 The bank writes ``reqN_data`` into lane queue N at every edge at which
 ``reqN_valid`` is high. The top sends a request only while it holds a credit
 for that lane and bank, so a queue never overflows. The arbiter grants one
-entry per cycle. A waiting table write comes first, then the lane heads in
+entry at every edge at which a table write or a lane head waits and
+``table_ready`` is 1. A waiting table write comes first, then the lane heads in
 round robin order. ``req_credit`` bit N is launched at the edge of a lane N
 grant.
 
@@ -326,10 +327,12 @@ The top sends the next table write only after ``tw_done``. With ``WAYS`` below
 4, a write to a way that does not exist changes nothing and still ends with
 ``tw_done``.
 
-``table_ready`` is low from the first edge at which ``core_rst_n`` is low. After
-``core_rst_n`` rises, the bank writes a zero word to each set from 0 to 255 in
-every way in parallel, one set per cycle, and then raises ``table_ready``. The
-top sends no request or table write to a bank whose ``table_ready`` is low.
+``req_credit``, ``ev_valid``, ``ev_miss``, ``tw_done`` and ``table_ready`` are
+low from the first edge at which ``core_rst_n`` is low. After ``core_rst_n``
+rises, the bank writes a zero word to each set from 0 to 255 in every way in
+parallel, one set per cycle: it writes set s at the (s+1)th edge at which
+``core_rst_n`` is high and launches ``table_ready`` at the 256th. The top sends
+no request or table write to a bank whose ``table_ready`` is low.
 
 
 ==================
@@ -354,7 +357,11 @@ Register map
 
 The registers are listed below. Registers marked "needs core" use the bridge to
 ``core_clk``. The others are held in the fabric domain and work in every state
-of the core.
+of the core once a core reset has acted. Until a core reset has acted with
+``core_clk`` running, busy and the core-ready flag are undefined, a staging
+write may get ERROR and a counter read waits until ``core_clk`` runs, so
+software must not access the block before then. The core side needs no
+``fab_clk``.
 
 =============  =================  ======  ==========  ==========  ======================================
 Offset         Register           Access  Needs core  Reset       Contents
@@ -385,8 +392,10 @@ for the settling time after a fabric reset, that is while a commit or a counter
 read is in flight. A commit sets busy at the edge that takes its address phase,
 so a transfer right behind it already finds busy 1. ``STATUS`` bit 1 is
 ``core_ready`` synchronized into ``fab_clk``, and shows the present flag from
-the first cycle after a fabric reset. What busy reads after a fabric reset is
-given under Resets.
+the first cycle after a fabric reset. ``STATUS`` returns busy and the
+core-ready flag as they stand just before the edge that takes its address
+phase, the values by which the ERROR rules judge a transfer taken at that edge.
+What busy reads after a fabric reset is given under Resets.
 
 Counters
 --------
@@ -400,7 +409,12 @@ off at the port. The core is out of reset from the fourth ``core_clk`` edge
 after ``core_rst_n`` rises, with the pin changing clear of the edges, until
 the next core reset clears the counter. Edges in the table clear after a reset
 count, because ``rxL_ready`` is low then. An edge shows in the counter one
-cycle after it. ``BANK_HITS`` counts the events of the bank's lane. Once
+cycle after it. With the record taken at edge 0 and the lane not stalled,
+``LANE_ACCEPTED`` shows it from edge 1, ``LANE_DROPPED`` from edge 2 and
+``LANE_BAD`` from edge 3. ``BANK_HITS`` counts the events of the bank's lane.
+``BANK_HITS`` and ``BANK_MISSES`` show a lookup one cycle after its event is
+launched or its miss ends (edge 11 when uncontended). ``BANK_WRITES`` counts a
+commit before the commit's busy falls. Once
 the pipeline is empty, the hits and misses of all banks add up to the records
 accepted on all lanes less those dropped and bad. A counter read returns the
 counter's value at one ``core_clk`` edge between the address phase and the end
@@ -425,8 +439,8 @@ sees the new word. An entry is removed by committing a word with the valid bit
 0.
 
 A commit in the settling time after a fabric reset also ends with OKAY at once
-and sets busy. Its request rises when the settling time ends, and it then takes
-as long as any other. A fabric reset, or a fall of the core-ready flag, before
+and sets busy. Its request rises at the eighth ``fab_clk`` edge at which
+``fab_rst_n`` is high, and it then takes as long as any other. A fabric reset, or a fall of the core-ready flag, before
 its request has risen cancels it, and nothing is written.
 
 The table cannot be read back. A fabric reset keeps the table, so software that
@@ -441,9 +455,9 @@ A counter read inserts wait states until the value has returned and the
 handshake has returned to rest, so busy reads 0 after it. Its request rises at
 the first edge after the address phase at which a request may start. It takes
 at most 12 wait states when busy is 0 at its address phase, or 18 when the
-address phase falls in the settling time after a fabric reset. When busy is 1,
-the read first waits for the commit in flight, and takes at most 30 wait states
-in all.
+address phase falls in the settling time after a fabric reset. When busy is 1
+at its address phase, in the settling time too, the read first waits for the
+commit and takes at most 30 wait states in all.
 
 ERROR responses
 ---------------
@@ -497,7 +511,8 @@ A core reset (``core_rst_n`` low, ``fab_rst_n`` high) acts as follows.
 * ``core_ready`` falls with the reset of the top, and the core-ready flag
   reads 0 within three ``fab_clk`` edges after that. From then the slave
   answers ERROR to every access that needs the core, withdraws a request that
-  it holds and cancels a commit held pending. The fabric-only registers keep
+  it holds and cancels a commit held pending. Busy reads 0 within two
+  ``fab_clk`` edges after the core-ready flag first reads 0. The fabric-only registers keep
   working, and the staging registers keep their contents.
 * After ``core_rst_n`` rises the table clear runs, as the previous section
   gives.
@@ -518,7 +533,8 @@ A fabric reset (``fab_rst_n`` low, ``core_rst_n`` high) acts as follows.
   affected.
 * The slave takes a transfer in the first cycle after ``fab_rst_n`` rises.
   The fabric side starts no bridge request before the eighth ``fab_clk`` edge
-  at which ``fab_rst_n`` is high. This settling time gives an acknowledge of a
+  at which ``fab_rst_n`` is high; a commit held pending raises its request at
+  that edge. This settling time gives an acknowledge of a
   request cut short by the reset time to arrive. A commit within it is held
   pending, and a counter read waits for its end.
 * Such an acknowledge can hold busy at 1 until the fifth ``fab_clk`` edge after
@@ -552,8 +568,8 @@ been taken by the core side, which copies the staged word within 3.2 ns of the
 rise, so a staging write after the release cannot change a commit in flight.
 The core side finishes a job whose request fell, raises its acknowledge and
 drops it again, and is back at rest within 6.8 ns of the reset's first edge.
-The fabric's synchronizer shows the fallen acknowledge two edges later, by the
-fifth edge of the reset, so busy reads 0 when a reset of 8 cycles ends and the
+The fabric's synchronizer takes the low level at the fifth edge of the reset
+and shows it at the sixth, so busy reads 0 when a reset of 8 cycles ends and the
 slave takes a staging write or commit in the first cycle after the release.
 The settling counter keeps a late acknowledge from being taken for a new
 request, which cannot start before the eighth edge after the release.
@@ -640,9 +656,9 @@ resource, or states that the order is free.
    * - A read right behind a write to the same fabric-side register
      - The read returns the written value, without a wait state.
    * - A commit in the settling time after a fabric reset
-     - OKAY at once, and busy reads 1. The request rises when the settling time
-       ends. A fabric reset or a fall of the core-ready flag before then
-       cancels the commit.
+     - OKAY at once, and busy reads 1. The request rises at the eighth
+       ``fab_clk`` edge at which ``fab_rst_n`` is high. A fabric reset or a
+       fall of the core-ready flag before then cancels the commit.
    * - A counter read while a commit is busy
      - The read waits for the commit and then completes.
    * - A counter read and a count in the same cycle

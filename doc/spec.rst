@@ -228,8 +228,11 @@ Clock         Mode     Period    Frequency   Setup uncertainty    Hold uncertain
 Three signals cross between the clocks, each through a ``soria_sync``. They are
 the bridge's request (fabric to core), its acknowledge and the core-ready flag
 (core to fabric). The staging, command and read-data registers cross without a
-synchronizer, because the handshake holds them stable from before the request
-rises until after the acknowledge is seen. Every crossing path is bounded by one
+synchronizer, because the handshake holds them stable from the edge at which
+the request rises until after the acknowledge is seen. A staging write whose
+data phase ends at a commit's address phase loads them at that same edge, and
+the 0.8 ns bound settles them two ``core_clk`` edges before the synchronized
+request is used. Every crossing path is bounded by one
 period of the capturing clock, 0.8 ns into ``core_clk`` and 2.0 ns into
 ``fab_clk`` in ``func``, by a maximum delay that ignores clock latency, and has
 no hold check. The ``core_rst_n`` input to its synchronizer is bounded to

@@ -179,7 +179,7 @@ reason = "the bridge's four-phase request and acknowledge and the core-ready fla
 [[crossing]]
 scheme = "qualified"
 from   = ["u_bridge_fab.staging_data_q", "u_bridge_fab.staging_set_q", "u_bridge_fab.staging_way_q", "u_bridge_fab.staging_bank_q", "u_bridge_fab.command_read_q", "u_bridge_fab.command_index_q"]
-reason = "staged word and command, held from before the request rises until the acknowledge; the core side takes them on the synchronized rising request"
+reason = "staged word and command, held from the edge at which the request rises until the acknowledge; the 0.8 ns bound settles them two core_clk edges before the core side takes them on the synchronized rising request"
 
 [[crossing]]
 scheme = "qualified"
