@@ -18,12 +18,12 @@ TIMER := $(PNR)
 BANK_RTL := $(wildcard rtl/common/*.sv rtl/bank/*.sv)
 TOP_RTL  := $(BANK_RTL) $(wildcard rtl/top/*.sv)
 
-$(BUILD)/soria_bank/1_synth.v: tools/synth.tcl $(BANK_RTL) $(wildcard constraints/soria_bank.*.sdc)
+$(BUILD)/soria_bank/1_synth.v: tools/synth.tcl $(BANK_RTL) $(filter-out %.shift.sdc,$(wildcard constraints/soria_bank.*.sdc))
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) $(SYNTH) tools/synth.tcl soria_bank > $(@D)/1_synth.log 2>&1
 	grep -h FLOW-040 $(@D)/1_synth.log
 
-$(BUILD)/soria_fh/1_synth.v: tools/synth.tcl $(TOP_RTL) $(wildcard constraints/soria_fh.*.sdc)
+$(BUILD)/soria_fh/1_synth.v: tools/synth.tcl $(TOP_RTL) $(filter-out %.shift.sdc,$(wildcard constraints/soria_fh.*.sdc))
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) $(SYNTH) tools/synth.tcl soria_fh > $(@D)/1_synth.log 2>&1
 	grep -h FLOW-040 $(@D)/1_synth.log
