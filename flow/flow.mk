@@ -21,11 +21,14 @@ BANK_ABSTRACT_LIB := $(BANK_DIR)/soria_bank_slow.lib
 
 flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc) constraints/$(1).func.sdc)
 
+# The flow's SDC and the files that it sources
+flow_sdcs = $(wildcard constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).drivers.sdc)
+
 flow_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(call flow_sdc,$(1)) OPENROAD=$(OPENROAD)
 
 # One layout stage: level, stage, script, further inputs, block views
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/extract.tcl flow/$(1)/settings.tcl $(call flow_sdc,$(1)) $(5)
+$(BUILD)/$(1)/$(2).odb: $(3) $(4) flow/common.tcl flow/extract.tcl flow/$(1)/settings.tcl $(call flow_sdcs,$(1)) $(5)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$(call flow_env,$(1)) BLOCK_LEFS="$(filter %.lef,$(5))" BLOCK_LIBS="$(filter %.lib,$(5))" \
 	  $(PNR) -no_init -no_splash -threads 4 -exit $(3) >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
