@@ -9,11 +9,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 24 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Test pins
-# Shift holds scan_en and test_mode high: every flop loads its scan input, the
-# clock gates stay open and the SRAMs are disabled.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-
 # Port drive and load
 # Driving cells as in functional mode, left out for timing views when
 # SORIA_SDC_VIEWS is set in the environment.
@@ -69,3 +64,13 @@ set_input_delay {*}$core_edge -max 6000 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 4 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 6500 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min -23 [get_ports scan_out*]
+
+# Test pins
+# The tester drives scan_en like the scan inputs: high for the shift, low for a
+# capture. It is not held by case analysis here, so this mode times the shift
+# paths, the capture paths at the test clock, the scan enable of every flop,
+# the test enables of the clock gates and the gates that hold the SRAMs'
+# enables low, with the scan inputs' budget. test_mode is not read in the bank
+# and takes the same budget.
+set_input_delay {*}$core_edge -max 6000 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min 4 [get_ports {test_mode scan_en}]

@@ -7,18 +7,23 @@ source [file join [file dirname [info script]] soria_fh.func.sdc]
 # Test pins
 # The flow builds one layout for both modes from this file. Releasing scan_en
 # and test_mode times the scan paths and the reset bypass beside the functional
-# ones, so a single hold repair covers them too. Sign-off holds the pins in each
-# mode.
+# ones, so a single hold repair covers them too. Sign-off holds the pins at 0 in
+# the functional mode and times them as inputs in the shift mode, with the
+# shift mode's minimum delays, which these repeat. scan_en also reaches the
+# fab_clk flops of chain 36, so it is timed against fab_clk too.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set core_edge [at_mean_arrival core_clk]
+set fabric_edge [at_mean_arrival fab_clk]
 set_input_delay {*}$core_edge -max 160 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$fabric_edge -max 400 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_edge -min 0 -add_delay [get_ports scan_en]
 
-# Setup of the test pins is judged only at sign-off, in the shift mode at 10 ns.
-# In this file the pins would meet the 800 ps core period and the fabric
-# crossing bound, which no tree across the die can do, and repair would spend
-# its effort there. Their hold stays timed, so the functional mode's false
-# path on the scan inputs is taken back first.
+# Setup of the test pins is judged at sign-off in the shift mode, at 10 ns. In
+# this file the pins would meet the 800 ps core period and the fabric crossing
+# bound, which no tree across the die can do, and repair would spend its effort
+# there. Their hold stays timed, so the functional mode's false path on the
+# scan inputs is taken back first.
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports {test_mode scan_en scan_in*}]
 

@@ -11,12 +11,6 @@ set_clock_uncertainty -setup 24 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
-# Test pins
-# Shift holds scan_en and test_mode high: every flop loads its scan input, the
-# clock gates stay open, the SRAMs are disabled and core_rst_n bypasses its
-# synchronizer.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-
 # Port drive and load
 # Driving cells as in functional mode, left out for timing views when
 # SORIA_SDC_VIEWS is set in the environment.
@@ -72,14 +66,28 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$fabric_edge -max 2000 [get_ports {scan_out[36]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[36]}]
 
+# Test pins
+# The tester holds test_mode high through a test, which selects the reset
+# bypass, and drives scan_en like the scan inputs: high for the shift, low for
+# a capture. Neither is held by case analysis here, so this mode times the
+# shift paths, the capture paths at the test clock, the reset bypass, the scan
+# enable of every flop, the test enables of the clock gates and the gates that
+# hold the SRAMs' enables low, with the scan inputs' budget. scan_en also
+# reaches the fab_clk flops of chain 36, so it is timed against both clocks.
+set_input_delay {*}$core_edge -max 2000 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$fabric_edge -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_edge -min 0 -add_delay [get_ports scan_en]
+
 # Core reset
 # In test mode the pin level goes straight to the reset pipeline's first
 # register, and the tester drives it like the scan inputs.
 set_input_delay {*}$core_edge -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
-# The synchronizer still samples the pin in test mode, but its output is not
-# selected, so its two flops have no timed path from the pin here.
+# The synchronizer takes the pin asynchronously. While test_mode is high its
+# output is not selected, and the functional mode bounds the pin to it, so its
+# two flops have no timed path from the pin here.
 set_false_path -from [get_ports core_rst_n] -to [get_cells {u_reset.u_rst_sync.*}]
 
 # Clock crossings
