@@ -83,12 +83,13 @@ FLAT_EGRESS_GATES ?= 64
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%/summary.line)
+	@rm -f $(foreach line,summary egress_gating test_pins,$(FLAT_SESSIONS:%=$(FLAT_DIR)/%/$(line).line))
 	@$(MAKE) --no-print-directory -k -j 4 $(FLAT_SESSIONS:%=flat-timing-%); status=$$?; \
 	  for session in $(FLAT_SESSIONS); do \
 	    cat $(FLAT_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(FLAT_DIR)/$$session/flat.log"; \
 	  done >$(FLAT_DIR)/summary.txt; \
 	  cat $(FLAT_DIR)/func_*/egress_gating.line >>$(FLAT_DIR)/summary.txt 2>/dev/null; \
+	  cat $(FLAT_DIR)/shift_*/test_pins.line >>$(FLAT_DIR)/summary.txt 2>/dev/null; \
 	  cat $(FLAT_DIR)/summary.txt; exit $$status
 
 flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
@@ -99,6 +100,34 @@ flat-timing-%: scripts/flat_timing.tcl flow/corners.tcl
 	  TOP_NETLIST=$(SHIPPED_TOP_DIR)/6_final.v TOP_SPEF=$(SHIPPED_TOP_DIR)/6_final.spef \
 	  $(TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl >$(FLAT_DIR)/$*/flat.log 2>&1 \
 	  || { grep -A 20 -e '^Error' -e '^\[ERROR' $(FLAT_DIR)/$*/flat.log | head -20; exit 1; }
+
+# Paths from the test pins
+# test_mode and scan_en of each level, timed on its final netlist with the
+# level's shift SDC at SS and FF (the bank's view at the top). TEST_PIN_MODE
+# names another mode's SDC, for a trial.
+.PHONY: test-pin-timing
+
+TEST_PIN_DIR      ?= $(BUILD)/test_pins
+TEST_PIN_MODE     ?= shift
+TEST_PIN_SESSIONS ?= $(foreach level,$(BANK) $(TOP),$(foreach corner,SS FF,$(level)-$(corner)))
+
+test-pin-timing:
+	@mkdir -p $(TEST_PIN_DIR)
+	@rm -f $(TEST_PIN_SESSIONS:%=$(TEST_PIN_DIR)/%/summary.line)
+	@$(MAKE) --no-print-directory -k -j 4 $(TEST_PIN_SESSIONS:%=test-pin-timing-%); status=$$?; \
+	  for session in $(TEST_PIN_SESSIONS); do \
+	    cat $(TEST_PIN_DIR)/$$session/summary.line 2>/dev/null || echo "$$session  no result, see $(TEST_PIN_DIR)/$$session/timing.log"; \
+	  done >$(TEST_PIN_DIR)/summary.txt; \
+	  cat $(TEST_PIN_DIR)/summary.txt; exit $$status
+
+test-pin-timing-%: scripts/test_pin_timing.tcl flow/corners.tcl
+	@mkdir -p $(TEST_PIN_DIR)/$*
+	@TEST_PIN_LEVEL=$(word 1,$(subst -, ,$*)) TEST_PIN_CORNER=$(word 2,$(subst -, ,$*)) TEST_PIN_OUT=$(TEST_PIN_DIR)/$* \
+	  TEST_PIN_SDC=constraints/$(word 1,$(subst -, ,$*)).$(TEST_PIN_MODE).sdc \
+	  TEST_PIN_NETLIST=$(BUILD)/$(word 1,$(subst -, ,$*))/6_final.v TEST_PIN_SPEF=$(BUILD)/$(word 1,$(subst -, ,$*))/6_final.spef \
+	  TEST_PIN_BANK_LEF=$(BANK_LEF) TEST_PIN_BANK_VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(TIMER) -no_init -no_splash -threads 2 -exit scripts/test_pin_timing.tcl >$(TEST_PIN_DIR)/$*/timing.log 2>&1 \
+	  || { grep -A 20 -e '^Error' -e '^\[ERROR' -e '^  ' $(TEST_PIN_DIR)/$*/timing.log | head -20; exit 1; }
 
 # Excerpt of the flat timing for runs/
 # FLAT_RUN names the run and commit in the excerpt's header.
@@ -189,7 +218,7 @@ check-targets: scripts/check_targets.tcl
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_BANK_DIR ?= $(BANK_DIR)
 HANDOFF_TOP_DIR  ?= $(SHIPPED_TOP_DIR)
-HANDOFF_REPORTS  := flat setup hold $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
+HANDOFF_REPORTS  := flat setup hold test_pins $(foreach index,0 1 2 3 4 5 6 7,boundary_u_bank$(index))
 HANDOFF_FLAT     := summary.txt $(foreach session,$(FLAT_SESSIONS),$(HANDOFF_REPORTS:%=$(session)/%.rpt))
 
 handoff_dir = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_BANK_DIR))
@@ -274,7 +303,7 @@ handoff-timing-%: scripts/handoff_timing.tcl
 # Both levels from the RTL to GDS and views, the sign-off command on the
 # bank and then on the top (which needs the bank's passing run), and the
 # project's own checks on the final layouts: flat timing with the boundary
-# skew, targets, clock slew, insertion, clock power, the power breakdown and
+# skew, the test pins' paths in the shift mode, targets, clock slew, insertion, clock power, the power breakdown and
 # power check with the window they are taken over, hold-repair cells,
 # equivalence, floorplan, spare cells, scan shift on the final netlists, the four-state
 # run and the SRAM gate bench. Every step runs, and the summary counts the
@@ -291,6 +320,7 @@ signoff: layout
 	  signoff-bank   "$(SIGNOFF) run signoff/soria_bank.toml -j 8 $(SIGNOFF_FLAGS)" \
 	  signoff-top    "$(SIGNOFF) run signoff/soria_fh.toml -j 8 $(SIGNOFF_FLAGS)" \
 	  flat-timing    "$(MAKE) flat-timing" \
+	  test-pins      "$(MAKE) test-pin-timing" \
 	  check-targets  "$(MAKE) check-targets" \
 	  clock-slew     "$(MAKE) check-clock-slew" \
 	  insertion      "$(MAKE) check-clock-insertion" \
