@@ -440,7 +440,8 @@ sees the new word. An entry is removed by committing a word with the valid bit
 
 A commit in the settling time after a fabric reset also ends with OKAY at once
 and sets busy. Its request rises at the eighth ``fab_clk`` edge at which
-``fab_rst_n`` is high, and it then takes as long as any other. A fabric reset, or a fall of the core-ready flag, before
+``fab_rst_n`` is high, and it then takes as long as any other. A fabric reset,
+or a fall of the core-ready flag, before
 its request has risen cancels it, and nothing is written.
 
 The table cannot be read back. A fabric reset keeps the table, so software that
@@ -512,7 +513,8 @@ A core reset (``core_rst_n`` low, ``fab_rst_n`` high) acts as follows.
   reads 0 within three ``fab_clk`` edges after that. From then the slave
   answers ERROR to every access that needs the core, withdraws a request that
   it holds and cancels a commit held pending. Busy reads 0 within two
-  ``fab_clk`` edges after the core-ready flag first reads 0. The fabric-only registers keep
+  ``fab_clk`` edges after the core-ready flag first reads 0. The fabric-only
+  registers keep
   working, and the staging registers keep their contents.
 * After ``core_rst_n`` rises the table clear runs, as the previous section
   gives.
