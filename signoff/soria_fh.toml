@@ -168,8 +168,7 @@ reason = "test-mode bypass of the reset synchronizer; with test_mode held low th
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "the core reset pin, asynchronous at both edges, through a two-flop synchronizer"
+reason = "the core reset pin, asynchronous at both edges, through a two-flop synchronizer, in both modes; in the shift mode its output is not selected while test_mode is high"
 
 [[crossing]]
 scheme = "synchroniser"
