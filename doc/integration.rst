@@ -25,7 +25,8 @@ signal pins lie on the west and east edges only, and the north and south
 edges carry none. The abstract obstructs every layer from M1 to M9 over the
 whole outline, because the block routes signals up to M7 and its power grid
 on M8 and M9, so the chip routes nothing across it. ``test_mode`` and
-``scan_en`` must be held low in functional operation.
+``scan_en`` must be held low in functional operation; their timing in test is
+given under Constraints, Test pins.
 
 The west edge carries the AHB-Lite bus, the fabric clock and reset, the test
 pins and the scan inputs, and across the spine's mouth the four ingress lanes
@@ -424,6 +425,37 @@ other than ``build/soria_bank`` and ``build/soria_fh``, such as that of an
 ECO. ``make handoff-timing`` times both levels in both modes at SS and FF
 from the package alone, and stops when an SDC sources a file from outside the
 package or leaves a clock ideal.
+
+Test pins
+---------
+
+The functional SDCs hold ``test_mode`` and ``scan_en`` at 0. The shift SDCs
+time both as inputs at the 100 MHz test clock, with the scan pins' budget, so
+that the shift, the capture and the switch between them are timed: at the
+top's pins each must change no earlier than the mean clock arrival at the
+block's registers (minimum input delay 0) and settle within 2.0 ns after it
+(maximum input delay 2.0 ns), against ``core_clk`` and, for ``scan_en``,
+against ``fab_clk`` too, since ``scan_en`` reaches the fabric chain. The
+bank's own SDC gives its pins 6.0 ns and +4 ps. ``test_mode`` reaches the
+reset bypass and nothing else (the bank does not read it). ``scan_en``
+reaches the scan enable of every flop (the spare flops included), the test
+enable of every clock gate and the gates that hold the SRAMs' enables low:
+7,745 endpoints at the top (8 of them the banks' pins) and 3,990 in each bank,
+39,625 cells across the die. The layout flow repairs their hold with the same
+minimum delays, and its hold cells sit on the ``scan_en`` net ahead of the
+flops that the tree clocks latest. The table gives the worst slacks in ps on
+the layouts built from commit 0e8b2ee (run A1; ``make test-pin-timing`` for
+each level with the bank's views at the top, ``make flat-timing`` for both
+levels flat).
+
+=============  ==================  =============  ============
+Pin            Timed               Setup, SS      Hold, FF
+=============  ==================  =============  ============
+``scan_en``    bank                +3,154.5       +21.0
+``scan_en``    top, bank views     +5,343.6       +19.3
+``scan_en``    flat                +5,016.6       +19.3
+``test_mode``  top and flat        +7,530.4       +51.5
+=============  ==================  =============  ============
 
 
 ==============

@@ -491,10 +491,13 @@ index as ``scan_in``.
 36                  top fabric chain
 ==================  =======================================
 
-In ``shift`` mode ``test_mode`` and ``scan_en`` are high and both clocks run at
-100 MHz. ``test_mode`` bypasses the reset synchronizer. ``scan_en`` enables
-every clock gate through its test enable and holds the SRAMs' enables low. In
-``func`` both test inputs are low.
+In test ``test_mode`` is high, ``scan_en`` is high for the shift and low for
+a capture, and both clocks run at 100 MHz. ``test_mode`` bypasses the reset
+synchronizer (the bank does not read it). ``scan_en`` selects every flop's
+scan input, enables every clock gate through its test enable and holds the
+SRAMs' enables low. The ``shift`` mode times both pins as inputs (Budgets), so
+it covers the shift and the capture at 100 MHz. In ``func`` both test inputs
+are low.
 
 
 ===========
@@ -1078,7 +1081,18 @@ top scan pins, fabric chain              400       1,600    1,560
 In ``shift`` the bank keeps its shares of the 10 ns period (6.0 ns and 6.5 ns
 outside) and its hold figures. At the top the functional ports keep their
 budgets, and the scan pins and ``core_rst_n`` take 2.0 ns outside.
-``test_mode`` and ``scan_en`` are held constant in each mode by case analysis.
+``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func``. In
+``shift`` they are inputs with the scan pins' budget: in the bank 6.0 ns
+outside and a minimum input delay of +4 ps, at the top 2.0 ns and 0, with
+``scan_en`` timed against ``fab_clk`` as well as ``core_clk`` because it
+reaches the fabric chain. The layout flow repairs their hold with the same
+minimum delays and leaves their setup, which no tree across the die meets in a
+functional period, to the ``shift`` mode. ``make test-pin-timing`` reports
+their paths on each level and ``make flat-timing`` across both. On the
+layouts of run A1 their worst slacks are +3,154.5 ps of setup at SS (the
+bank's ``scan_en``) and +19.3 ps of hold at FF (the top's ``scan_en`` at a
+spare flop), each level's and the flat figures given in the integration notes
+(Constraints, Test pins).
 In ``func`` ``core_rst_n`` at the top is an asynchronous input, bounded as a
 crossing.
 

@@ -106,6 +106,9 @@ G8     5899c36+    top    clock trim      n/a     n/a       n/a    n/a       n/a
 G9     5899c36+    top    flat timing     +17.9   0         +8.4   0         n/a    n/a         skew 20.6 ps, :doc:`g1_top_register_trees`
 G10    b58faae     top    flat timing     +10.0   0         +9.3   0         n/a    n/a         skew 19.4 ps, :doc:`g1_top_register_trees`
 G10s   4d05360     top    sign-off, 9     +10.2   0         +10.1  0         n/a    n/a         9 checks PASS, :doc:`g1_top_register_trees`
+A1     0e8b2ee     both   flat timing     +10.0   0         +9.3   n/a       n/a    n/a         test pins +3,154.5 / +19.3 ps, :doc:`a1_test_pin_timing`
+A1f    0e8b2ee     bank   test pins       n/a     n/a       n/a    n/a       n/a    n/a         fails on the func SDC, :doc:`a1_test_pin_timing`
+R18    0e8b2ee     bank   sign-off        +39.1   0         +8.0   0         0      2,192       SIGNOFF PASS, :doc:`a1_test_pin_timing`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and
@@ -349,6 +352,7 @@ levels in a clean clone and signed them off under the release bars
    :hidden:
 
    p1_top_test_pins
+   a1_test_pin_timing
    c1_top_scan_enables
    r1_bank_signoff
    b1_bench_bridge

@@ -132,7 +132,13 @@ boundary skew, and the top ships with release 1.2's RTL (seven runs in
 are release 1.2's, and the hand-off LEF pins are equal to release 1.2's
 (`make compare-lef-pins`, 933 and 1,747 pins). The chip must advance
 `core_clk` by about 27 ps less at SS and 18 ps less at FF than for release
-1.2 (integration notes, Clocks).
+1.2 (integration notes, Clocks). Release 1.3, like every release before it,
+was signed off with `test_mode` and `scan_en` held by case analysis in both
+modes, so no sign-off mode timed a path from them, and its layout flow
+repaired their hold against `core_clk` only. Rebuilt from deb1b31 and timed
+with the present shift SDCs (run A2), it meets them: `scan_en` +5,369.4 ps of
+setup at SS and +21.6 ps of hold at FF flat, `test_mode` +7,557.4 and
++39.4 ps.
 
 ## Release 1.2
 
@@ -260,7 +266,8 @@ the SRAM gate bench with its held-open wrapper and the workload window check. It
 `make signoff` rebuilds both levels from the RTL to GDS and timing views,
 runs the sign-off command on the bank and then on the top, and then the
 project's own checks on the final layouts: the flat timing across both
-levels with the boundary skew, the target checks, the clock-slew, clock
+levels with the boundary skew, the paths from the test pins in the shift
+mode (`make test-pin-timing`), the target checks, the clock-slew, clock
 insertion and clock power checks, the power breakdown and power check with
 the workload window, the SRAM gate bench, the hold-repair cell count, the
 equivalence of the top's final netlist with the RTL, the floorplan and spare checks, the
@@ -354,3 +361,10 @@ workload window and at full load, its power feed and its timing views.
   `tb/pending`).
 - The testbench's workload run stalls little, so the exact `LANE_STALLED`
   check rests mainly on the contention, backpressure, burst and reset runs.
+- Releases 1.0 to 1.3 were signed off with `test_mode` and `scan_en` held by
+  case analysis in both modes, so the scan enables, the clock gates' test
+  enables and the SRAM enable gates were timed in no sign-off mode. Since
+  commit 0e8b2ee the shift mode times both pins as inputs and `make
+  test-pin-timing` reports their paths (run A1, `runs/a1_test_pin_timing.rst`).
+  Release 1.3 rebuilt and timed so meets them (run A2); releases 1.0 to 1.2
+  were not timed again.
