@@ -165,6 +165,17 @@ to     = ["u_reset.core_reset_q", "u_reset.ready_reset_q"]
 modes  = ["func"]
 reason = "test-mode bypass of the reset synchronizer; with test_mode held low the registers take the synchronizer's output, which the equivalence proof with test_mode low shows"
 
+# In the shift mode test_mode is timed, not held, so the bypass is live: the
+# tester drives the pin like the scan inputs and the shift SDC times it to
+# the reset registers as a synchronous input. This entry leaves out the main
+# mode, so it comes first in the shift mode.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_reset.core_reset_q", "u_reset.ready_reset_q"]
+modes  = ["shift"]
+reason = "test-mode bypass of the reset synchronizer; with test_mode high the tester drives the pin like the scan inputs, and the shift SDC times the pin to these registers as a synchronous input"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n"]
