@@ -135,7 +135,37 @@ every check but the record, which failed on the counts that the change moves:
 exceptions 1 against 2 recorded (the shift mode's case analysis is gone) and
 timed endpoints 20,978 against 16,988 (the capture paths and the test pins).
 The record run R18 then wrote them: SIGNOFF PASS, 28 checks, setup +39.1 ps,
-hold +8.0 ps. The top's record run is R19 (run log).
+hold +8.0 ps.
+
+The top's first two record runs failed the crossings check in the shift mode,
+where ``test_mode`` is no longer held, so that both the synchronizer and the
+bypass of ``core_rst_n`` are live. The first, on the configuration as it was,
+found the pin's path to the synchronizer unlisted, since its entry named the
+functional mode only; with the entry in both modes (c967566) the second took
+the bypass to the reset registers as the synchronizer's first stage. The
+configuration now lists the bypass in the shift mode as an entry of its own,
+ahead of the synchronizer (fb0b497), as the sign-off command's help advises
+for a test mode that bypasses resets. Every other check passed in the first
+run. The third run is R19 (section 4.1).
+
+The record's excepted endpoints of the top rise from 733 to about 16,200.
+The shift mode's crossing bounds (``set_max_delay -ignore_clock_latency`` and
+the hold false path between the clocks) now also take ``scan_en``'s launch
+against the other clock: 7,670 ``core_clk`` endpoints from its ``fab_clk``
+budget and 236 ``fab_clk`` endpoints from its ``core_clk`` budget, at each
+corner (``build/signoff/soria_fh/timing/shift/SS/audit.tsv``). Each of these
+endpoints is also timed, setup and hold, from the budget of its own clock,
+which no exception covers.
+
+4.1 Run R19
+-----------
+
+R19 ran the whole sign-off command on the top of A1 with the configuration of
+fb0b497 and ``--record``: SIGNOFF PASS, 29 checks, setup +10.2 ps at SS and
+hold +10.1 ps at FF (as run G10s), 206.28 mW with the IR analysis' allowance.
+The record now holds 52,002 timed endpoints (43,953 in release 1.3's record,
+with its own netlist and the shift mode's case analysis), 14 exceptions (15)
+and 16,207 excepted endpoints (733), the last for the reason above.
 
 5. Release 1.3 (run A2)
 =======================

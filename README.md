@@ -16,7 +16,8 @@ writes and counters sit behind 32-bit AHB-Lite on the 500 MHz fabric clock.
 under the release bars in run REL4. Release 1.4, which adds spare cells to both
 levels, builds the top's register trees by script and restores the top's clock
 gating, is in progress and not signed off.** Its bank is done and signed off
-(run R17); its top misses several targets that release 1.3 met, listed in
+(runs R17 and R18); its top gives SIGNOFF PASS (run R19) but misses several
+project targets that release 1.3 met, listed in
 `tb/pending` (the one list of open items that the sign-off command reads while
 the bench is locked) and in the Release 1.4 section below. Each figure names
 the run that made it, recorded in `runs/`. Known weaknesses are listed at the
@@ -52,7 +53,9 @@ own clock edges. The table gives each target of the release with release
 | Spare groups, reach | every cell within 30 / 60 um | none | 14 / 26 groups, worst 27.1 / 53.9 um | `make check-spares` (N9, G10) |
 | Spares in the function | inputs tied, outputs open, on the chains | none | passes; scan shift, equivalence, four-state pass | `make check-spares`, `scan-sim-*-final`, `equiv-top-final`, `xcheck` (G10) |
 | Bank register insertion, SS / FF | <= 145.4 / 97.7 ps | 145.1 / 97.6 ps | 143.4 / 96.8 ps | `make check-clock-insertion` (N9) |
-| Bank sign-off | SIGNOFF PASS | R16 | PASS, setup +39.1 ps, hold +8.0 ps | sign-off record R17 |
+| Bank sign-off | SIGNOFF PASS | R16 | PASS, setup +39.1 ps, hold +8.0 ps | sign-off records R17, R18 |
+| Top sign-off | SIGNOFF PASS | R15 | PASS, setup +10.2 ps, hold +10.1 ps | sign-off record R19 |
+| Test pins in the shift mode, setup SS / hold FF | slack >= 0 | not timed (+5,369.4 / +21.6 ps in A2) | +3,154.5 / +19.3 ps | `make test-pin-timing`, `make flat-timing` (A1) |
 | SRAM power of the die | <= 60 mW, each bank's edges | 60.95 mW (8 x bank 0) | 58.24 mW (60.95 mW as 8 x bank 0) | `make check-power` |
 | Egress gates' enables from banks 0 and 4, SS | slack >= 0 | not gated | +141.1 ps | `make flat-timing` (G10) |
 | Boundary skew, SS / FF | <= 15 ps on two placements | 13.8 / 14.9 ps | **18.4 / 19.4** ps with spares; 12.9 / 13.2 ps without (G6) | `make flat-timing` (G10, G6) |
