@@ -111,6 +111,7 @@ A1f    0e8b2ee     bank   test pins       n/a     n/a       n/a    n/a       n/a
 R18    0e8b2ee     bank   sign-off        +39.1   0         +8.0   0         0      2,192       SIGNOFF PASS, :doc:`a1_test_pin_timing`
 A2     deb1b31     both   test pins       +3069   0         +21.6  n/a       n/a    n/a         release 1.3, :doc:`a1_test_pin_timing`
 R19    fb0b497     top    sign-off        +10.2   0         +10.1  0         0      6,683       SIGNOFF PASS, :doc:`a1_test_pin_timing`
+A3     9b3629d     both   make signoff    +10.2   0         +8.0   0         0      n/a         both PASS, 13 / 5 pending, :doc:`a1_test_pin_timing`
 =====  ==========  =====  ==============  ======  ========  =====  ========  =====  ==========  ===========================
 
 Areas are cell area without SRAMs at synthesis and at the bank's sign-off, and

@@ -123,6 +123,12 @@ The worst setup at SS in the flat shift session, +5,016.6 ps, is the whole
 die's worst in that mode and runs from ``scan_en`` to a request register of
 bank 3.
 
+Hand-off. ``make handoff handoff-timing`` on A1 wrote stand-alone shift SDCs
+with both budgets of ``scan_en`` resolved to reference pins, and timed each
+level from the package alone in both modes at SS and FF without a miss: the
+top +5,343.5 ps of setup at SS and +10.4 ps of hold at FF in the shift mode
+(+10.3 / +10.4 ps functional), the bank +3,154.9 / +8.1 ps (+36.8 / +8.1 ps).
+
 Fault. ``make test-pin-timing TEST_PIN_MODE=func`` reads the functional SDC,
 which holds the pins at 0; on the bank it failed with "scan_en has no timed
 path" (run A1f), so the check fails where a mode holds the pins.
@@ -166,6 +172,19 @@ hold +10.1 ps at FF (as run G10s), 206.28 mW with the IR analysis' allowance.
 The record now holds 52,002 timed endpoints (43,953 in release 1.3's record,
 with its own netlist and the shift mode's case analysis), 14 exceptions (15)
 and 16,207 excepted endpoints (733), the last for the reason above.
+
+4.2 Clean clone (run A3)
+------------------------
+
+``make signoff`` in a clean clone of commit 9b3629d, beside the locked
+files, rebuilt both levels identical to A1 (netlists and DEFs equal byte for
+byte) and gave SIGNOFF PASS on the bank (29 checks, record compared) and on
+the top (30 checks, record compared), ``test-pins`` passed, and the project's
+checks ended ``13 passed, 5 failed``, the five being the rows of
+``tb/pending`` (flat-timing on the boundary skew alone, check-targets,
+insertion, clock power and power). Verdicts in ``runs/signoff_a3_verdicts.txt``.
+``make ci`` (``.ci/run``, empty ``HOME``) passed 14 of 14 in clean clones of
+83ea606 and 9b3629d.
 
 5. Release 1.3 (run A2)
 =======================
