@@ -19,35 +19,35 @@ soria_fh
 The top level has the ports below. All outputs come from registers, and each
 ``rxN_ready`` from the AND of two registers.
 
-=================  =========  =====  ============  ===============================================
-Port               Direction  Width  Clock         Function
-=================  =========  =====  ============  ===============================================
-``core_clk``       in         1                    core clock
-``fab_clk``        in         1                    fabric clock, asynchronous to ``core_clk``
-``core_rst_n``     in         1      async         core reset, active low
-``fab_rst_n``      in         1      ``fab_clk``   AHB reset, active low, released synchronously
-``rxN_valid``      in         1      ``core_clk``  record offered on lane N
-``rxN_ready``      out        1      ``core_clk``  lane N can take a record
-``rxN_data``       in         160    ``core_clk``  record
-``evB_valid``      out        1      ``core_clk``  event of bank B
-``evB_data``       out        112    ``core_clk``  event
-``ahb_hsel``       in         1      ``fab_clk``   slave select
-``ahb_haddr``      in         32     ``fab_clk``   address, bits 11:2 decoded
-``ahb_htrans``     in         2      ``fab_clk``   transfer type
-``ahb_hwrite``     in         1      ``fab_clk``   write
-``ahb_hsize``      in         3      ``fab_clk``   transfer size, 2 (word) only
-``ahb_hburst``     in         3      ``fab_clk``   ignored, every beat is taken as a single transfer
-``ahb_hprot``      in         4      ``fab_clk``   ignored
-``ahb_hwdata``     in         32     ``fab_clk``   write data
-``ahb_hready``     in         1      ``fab_clk``   bus ready
-``ahb_hreadyout``  out        1      ``fab_clk``   slave ready
-``ahb_hrdata``     out        32     ``fab_clk``   read data
-``ahb_hresp``      out        1      ``fab_clk``   response, 1 for ERROR
-``test_mode``      in         1      constant      scan test mode, low in ``func``
-``scan_en``        in         1      constant      scan shift enable, low in ``func``
-``scan_in``        in         37     by chain      scan chain inputs
-``scan_out``       out        37     by chain      scan chain outputs
-=================  =========  =====  ============  ===============================================
+=================  =========  =====  =========================  ====================================================================
+Port               Direction  Width  Clock                      Function
+=================  =========  =====  =========================  ====================================================================
+``core_clk``       in         1                                 core clock
+``fab_clk``        in         1                                 fabric clock, asynchronous to ``core_clk``
+``core_rst_n``     in         1      async                      core reset, active low
+``fab_rst_n``      in         1      ``fab_clk``                AHB reset, active low, released synchronously
+``rxN_valid``      in         1      ``core_clk``               record offered on lane N
+``rxN_ready``      out        1      ``core_clk``               lane N can take a record
+``rxN_data``       in         160    ``core_clk``               record
+``evB_valid``      out        1      ``core_clk``               event of bank B
+``evB_data``       out        112    ``core_clk``               event
+``ahb_hsel``       in         1      ``fab_clk``                slave select
+``ahb_haddr``      in         32     ``fab_clk``                address, bits 11:2 decoded
+``ahb_htrans``     in         2      ``fab_clk``                transfer type
+``ahb_hwrite``     in         1      ``fab_clk``                write
+``ahb_hsize``      in         3      ``fab_clk``                transfer size, 2 (word) only
+``ahb_hburst``     in         3      ``fab_clk``                ignored, every beat is taken as a single transfer
+``ahb_hprot``      in         4      ``fab_clk``                ignored
+``ahb_hwdata``     in         32     ``fab_clk``                write data
+``ahb_hready``     in         1      ``fab_clk``                bus ready
+``ahb_hreadyout``  out        1      ``fab_clk``                slave ready
+``ahb_hrdata``     out        32     ``fab_clk``                read data
+``ahb_hresp``      out        1      ``fab_clk``                response, 1 for ERROR
+``test_mode``      in         1      ``core_clk``               scan test mode, high through a test, low in ``func``
+``scan_en``        in         1      ``core_clk``, ``fab_clk``  scan shift enable, high to shift and low to capture, low in ``func``
+``scan_in``        in         37     by chain                   scan chain inputs
+``scan_out``       out        37     by chain                   scan chain outputs
+=================  =========  =====  =========================  ====================================================================
 
 soria_bank
 ----------

@@ -141,7 +141,7 @@ modes, so no sign-off mode timed a path from them, and its layout flow
 repaired their hold against `core_clk` only. Rebuilt from deb1b31 and timed
 with the present shift SDCs (run A2), it meets them: `scan_en` +5,369.4 ps of
 setup at SS and +21.6 ps of hold at FF flat, `test_mode` +7,557.4 and
-+39.4 ps.
++39.4 ps. Releases 1.0 to 1.2 were not timed again.
 
 ## Release 1.2
 
@@ -364,10 +364,3 @@ workload window and at full load, its power feed and its timing views.
   `tb/pending`).
 - The testbench's workload run stalls little, so the exact `LANE_STALLED`
   check rests mainly on the contention, backpressure, burst and reset runs.
-- Releases 1.0 to 1.3 were signed off with `test_mode` and `scan_en` held by
-  case analysis in both modes, so the scan enables, the clock gates' test
-  enables and the SRAM enable gates were timed in no sign-off mode. Since
-  commit 0e8b2ee the shift mode times both pins as inputs and `make
-  test-pin-timing` reports their paths (run A1, `runs/a1_test_pin_timing.rst`).
-  Release 1.3 rebuilt and timed so meets them (run A2); releases 1.0 to 1.2
-  were not timed again.
